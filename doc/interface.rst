@@ -452,8 +452,8 @@ to DONE on an idle slice. BIST drops every tracked line of its slice, so it is
 allowed only while no core holds a line of this quadrant.
 
 A start and read through the TAP takes these steps: load MBIST_ACCESS; shift 8 ones
-to set every SIB1; shift the 88-bit chain with START set in every CSR; poll DONE
-with 88-bit scans; read PASS, and on a failure set SIB2 and read FAIL; write START
+to set every SIB1; shift the 96-bit chain with START set in every CSR; poll DONE
+with 96-bit scans; read PASS, and on a failure set SIB2 and read FAIL; write START
 0. A passing run is started and read in about 400 ``tck`` cycles.
 
 12. Scan and test
