@@ -1,0 +1,140 @@
+# ----------------------------------------------------------------------------
+# config.mk  Layout flow settings of the top level
+# ----------------------------------------------------------------------------
+
+TOP_FLOW     := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+FLOW_COMMON  := $(abspath $(TOP_FLOW)/../common)
+PROJECT_ROOT := $(abspath $(TOP_FLOW)/../..)
+
+# ----------------------------------------------------------------------------
+# Design and libraries
+# ----------------------------------------------------------------------------
+export DESIGN_NAME      = mekong_sf
+export DESIGN_NICKNAME  = mekong_sf
+export PLATFORM         = asap7
+export SDC_FILE        ?= $(PROJECT_ROOT)/build/synth/mekong_sf/flow.sdc
+export TOP_SDC          = $(SDC_FILE)
+
+# The slices enter as hard macros, by the abstract and the timing views
+# written from the slice's own layout.
+export SLICE_VIEWS     ?= $(PROJECT_ROOT)/build/views/sf_slice
+export TOP_SLICE_LEF    = $(SLICE_VIEWS)/sf_slice.lef
+
+export ASAP7_USE_VT     = RVT LVT
+export CORNER           = WC
+export CORNERS          = slow fast
+export ADDITIONAL_LEFS  = $(TOP_SLICE_LEF)
+export ADDITIONAL_LIBS  = $(SLICE_VIEWS)/sf_slice_slow.lib
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/sf_slice_slow.lib
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/sf_slice_fast.lib
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/setrc.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Two columns of four slices with the spine between them. Rows abut, so
+#
+#   width  = 2 x slice width + spine
+#   height = 4 x slice height
+#
+# The spine is the nearest whole number of sites to 50 um that also puts
+# the mirrored east column's lane pins on the M5 tracks (outline.py).
+export TOP_SPINE_NOMINAL = 50.0
+export TOP_SITE_WIDTH    = 0.054
+export TOP_M5_TRACKS     = 0.012 0.048
+
+TOP_OUTLINE := $(shell python3 $(TOP_FLOW)/outline.py $(TOP_SLICE_LEF) \
+  $(TOP_SPINE_NOMINAL) $(TOP_SITE_WIDTH) $(TOP_M5_TRACKS) 2>/dev/null)
+ifeq ($(words $(TOP_OUTLINE)),3)
+export TOP_SPINE        = $(word 1,$(TOP_OUTLINE))
+export DIE_AREA         = 0 0 $(word 2,$(TOP_OUTLINE)) $(word 3,$(TOP_OUTLINE))
+export CORE_AREA        = $(DIE_AREA)
+endif
+
+# The channel is the strip of the spine beside each slice that keeps no
+# rows, so that the slices' pins on M4 and M6 have room to turn north.
+export TOP_CHANNEL       = 4.32
+export MACRO_ROWS_HALO_X = $(TOP_CHANNEL)
+export MACRO_ROWS_HALO_Y = 0
+
+export TOP_SLICE_MASTER  = sf_slice
+export TOP_SLICE_PATTERN = g_slice\[([0-7])\]\.u_slice
+
+export FOOTPRINT_TCL        = $(TOP_FLOW)/slices.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/pins.tcl
+export POST_TAPCELL_TCL     = $(TOP_FLOW)/spine.tcl
+
+# Port logic lies beside the lower slice rows. Above them the spine holds
+# the upper rows' spine registers and repeaters at a low density.
+export TOP_PORT_ROWS     = 2
+export TOP_UPPER_DENSITY = 10
+
+# Ports other than the lanes: vertical pin layers on the south edge
+export TOP_PORT_LAYERS   = M3 M5
+export TOP_PORT_MARGIN   = 2.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# Straps: width, spacing, pitch, offset (um). M5 and M6 exist in the spine
+# only, since the slices block them. M7 crosses the slices' M6 straps, and
+# M8 and M9 carry the bump current. M9 pairs repeat well inside a pad width,
+# so every pad covers a strap of its own net.
+export TOP_M5_STRAPS    = 0.12  0.072 5.4  2.7
+export TOP_M6_STRAPS    = 0.288 0.096 5.4  2.7
+export TOP_M7_STRAPS    = 0.544 4.856 10.8 2.7
+export TOP_M8_STRAPS    = 1.6   3.8   10.8 2.7
+export TOP_M9_STRAPS    = 1.6   3.8   10.8 2.7
+export TOP_V6_CUT_PITCH = 0.078
+export TOP_V8_CUT_PITCH = 0.114
+export PDN_TCL          = $(TOP_FLOW)/pdn.tcl
+
+# Bump array over the whole block, VDD and VSS alternating
+export TOP_BUMP_PITCH   = 50.0
+export TOP_BUMP_PAD     = 16.0
+export TOP_BUMP_SOURCES = $(WORK_HOME)/power_sources.toml
+export POST_PDN_TCL     = $(TOP_FLOW)/bumps.tcl
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+export TOP_SCAN_CLOCKS   = clk axi_clk
+export SCAN_ENABLE       = scan_en
+export SCAN_IN           = scan_in
+export SCAN_OUT          = scan_out
+export SCAN_CHAINS       = 4
+export SCAN_MAP          = DFFHQN SDFH
+export SCAN_EXCLUDE      = *u_rst_sync* u_tap.*
+export SCAN_LOCKUP       = DLLx1_ASAP7_75t_R
+export SCAN_LAST_FLOP    = SDFHx1_ASAP7_75t_R
+export SCAN_TIE_LOW      = TIELOx1_ASAP7_75t_R L
+export SCAN_STRIP_HEIGHT = 2.7
+export SCAN_SLICE_PORTS  = 8
+export SLICE_SCAN_DESCRIPTION ?= $(PROJECT_ROOT)/build/flow/sf_slice/scan_chains.json
+export SCAN_DESCRIPTION  = $(WORK_HOME)/scan_chains.json
+
+export POST_FLOORPLAN_TCL            = $(TOP_FLOW)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# The lane ports sit on the slices' own lane pins, and the other ports are
+# registered beside their pins, so no port gets a buffer.
+export DONT_BUFFER_PORTS = 1
+export PLACE_DENSITY     = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+export TOP_TRUNK_BUFFER   = BUFx12f_ASAP7_75t_R
+export TOP_TRUNK_STEP     = 120
+export PRE_CTS_TCL        = $(TOP_FLOW)/trunk.tcl
+export POST_CTS_TCL       = $(TOP_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN  = 10
+export SKIP_CTS_REPAIR_TIMING = 1

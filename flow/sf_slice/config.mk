@@ -1,0 +1,106 @@
+# ----------------------------------------------------------------------------
+# config.mk  Layout flow settings of the slice partition
+# ----------------------------------------------------------------------------
+
+SLICE_FLOW   := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+FLOW_COMMON  := $(abspath $(SLICE_FLOW)/../common)
+PROJECT_ROOT := $(abspath $(SLICE_FLOW)/../..)
+
+# ----------------------------------------------------------------------------
+# Design and libraries
+# ----------------------------------------------------------------------------
+export DESIGN_NAME      = sf_slice
+export DESIGN_NICKNAME  = sf_slice
+export PLATFORM         = asap7
+export SDC_FILE        ?= $(PROJECT_ROOT)/build/synth/sf_slice/flow.sdc
+export FLOW_SDC         = $(SDC_FILE)
+
+export ASAP7_USE_VT     = RVT LVT SLVT
+export CORNER           = WC
+export CORNERS          = slow fast
+export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/setrc.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The core holds cells and tag RAMs at 54%, in a 1:1.8 rectangle.
+#
+#   synthesized cells (30,131, 5,968 registers)      4,279 um2
+#   scan twins, +0.073 um2 on each of 5,961 flops      435 um2
+#   eight RAMs, 16.72 x 84 um                       11,236 um2
+#   total                                           15,949 um2
+#   core at 54%                                     29,536 um2
+#   width  sqrt(29,536 / 1.8)                        128.1 um, 2,372 sites
+#   height 1.8 x width                               230.6 um, 854 rows
+#
+# The die adds two rows (0.54 um) on every side, so that the straps and the
+# outer rows stay clear of abutting slices.
+export DIE_AREA         = 0 0 129.168 231.66
+export CORE_AREA        = 0.54 0.54 128.628 231.12
+
+# Tag RAMs, found by master and by bank and way pair in the instance name.
+# A channel of 18 um leaves 14 um of rows between the 2 um keep-outs, the
+# narrowest strip that still gets taps.
+export SLICE_RAM_MASTER  = fakeram_256x128
+export SLICE_RAM_PATTERN = g_bank\[([01])\].*g_pair\[([0-3])\]
+export SLICE_RAM_CHANNEL = 18.0
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# Pins keep these distances (um) from the core's side edges and the RAM rows.
+export SLICE_LANE_MARGIN = 1.0
+export SLICE_PIN_MARGIN  = 3.0
+
+export FOOTPRINT_TCL        = $(SLICE_FLOW)/lanes.tcl
+export MACRO_PLACEMENT_TCL  = $(SLICE_FLOW)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(SLICE_FLOW)/pins.tcl
+
+# Straps: width, spacing, pitch, offset from the core edge (um)
+export SLICE_M5_STRAPS  = 0.12 0.072 5.4 2.7
+export SLICE_M6_STRAPS  = 0.288 0.096 5.4 2.7
+export PDN_TCL          = $(SLICE_FLOW)/pdn.tcl
+export POST_PDN_TCL     = $(FLOW_COMMON)/check_grid.tcl
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+export SCAN_CLOCK        = clk
+export SCAN_ENABLE       = scan_en
+export SCAN_IN           = scan_in
+export SCAN_OUT          = scan_out
+export SCAN_CHAINS       = 8
+export SCAN_MAP          = DFFHQN SDFH
+# Synchronizer stages stay off the chains.
+export SCAN_EXCLUDE      = *u_start_sync.* *u_done_sync.* *u_rst_sync.*
+export SCAN_LOCKUP       = DLLx1_ASAP7_75t_R
+export SCAN_STRIP_HEIGHT = 2.7
+export SCAN_DESCRIPTION  = $(WORK_HOME)/scan_chains.json
+
+export POST_FLOORPLAN_TCL            = $(FLOW_COMMON)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW)/scan.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY     = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+export RAM_MASTERS            = $(SLICE_RAM_MASTER)
+export RAM_CLOCK_PIN          = clk
+export PRE_CTS_TCL            = $(FLOW_COMMON)/ram_clocks.tcl
+export POST_CTS_TCL           = $(FLOW_COMMON)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Hold is repaired 10 ps past the 8 ps of uncertainty (SDC units are ps).
+export HOLD_SLACK_MARGIN      = 10

@@ -1,0 +1,16 @@
+=========
+Run table
+=========
+
+Each row is one run that decided something, with its record beside this
+file. Setup figures are taken at the slow corner (SS, 0.63 V, 100 C) with 5%
+OCV and 28 ps of setup uncertainty, hold figures at the fast corner. Before
+the clock tree, clocks are ideal and hold is not yet repaired. Overflow is
+that of a global route of the placed design, and a dash stands for a check
+that the stage does not reach.
+
+=====  ========  ==========  ======  ======  =======  =========================  =====  ======================
+Run    Level     Stage       WNS ps  TNS ps  Hold ps  Overflow                   DRC    Area
+=====  ========  ==========  ======  ======  =======  =========================  =====  ======================
+001    sf_slice  placement   +8.6    0       -5.5     18 gcell edges, 18 tracks  --     29,535 um2 core, 55.6%
+=====  ========  ==========  ======  ======  =======  =========================  =====  ======================
