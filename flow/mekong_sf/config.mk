@@ -12,7 +12,7 @@ PROJECT_ROOT := $(abspath $(TOP_FLOW)/../..)
 export DESIGN_NAME      = mekong_sf
 export DESIGN_NICKNAME  = mekong_sf
 export PLATFORM         = asap7
-export SDC_FILE        ?= $(PROJECT_ROOT)/build/synth/mekong_sf/flow.sdc
+export SDC_FILE        ?= $(PROJECT_ROOT)/build/flow/mekong_sf/flow.sdc
 export TOP_SDC          = $(SDC_FILE)
 
 # The slices enter as hard macros, by the abstract and the timing views
@@ -46,9 +46,11 @@ export TOP_M5_TRACKS     = 0.012 0.048
 TOP_OUTLINE := $(shell python3 $(TOP_FLOW)/outline.py $(TOP_SLICE_LEF) \
   $(TOP_SPINE_NOMINAL) $(TOP_SITE_WIDTH) $(TOP_M5_TRACKS) 2>/dev/null)
 ifeq ($(words $(TOP_OUTLINE)),3)
-export TOP_SPINE        = $(word 1,$(TOP_OUTLINE))
-export DIE_AREA         = 0 0 $(word 2,$(TOP_OUTLINE)) $(word 3,$(TOP_OUTLINE))
-export CORE_AREA        = $(DIE_AREA)
+export TOP_SPINE         = $(word 1,$(TOP_OUTLINE))
+export DIE_AREA          = 0 0 $(word 2,$(TOP_OUTLINE)) $(word 3,$(TOP_OUTLINE))
+export CORE_AREA         = $(DIE_AREA)
+else
+$(warning No top outline, since $(TOP_SLICE_LEF) gives no slice size.)
 endif
 
 # The channel is the strip of the spine beside each slice that keeps no
@@ -64,8 +66,10 @@ export FOOTPRINT_TCL        = $(TOP_FLOW)/slices.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/pins.tcl
 export POST_TAPCELL_TCL     = $(TOP_FLOW)/spine.tcl
 
-# Port logic lies beside the lower slice rows. Above them the spine holds
-# the upper rows' spine registers and repeaters at a low density.
+# Port logic lies beside the two lower slice rows, which reach the arbiters
+# without a spine register. Its 7,200 um2 of placed cells fill those 19,000
+# um2 of spine rows to 38%. Above them the spine holds the upper rows' spine
+# registers and repeaters at a low density.
 export TOP_PORT_ROWS     = 2
 export TOP_UPPER_DENSITY = 10
 
@@ -113,28 +117,30 @@ export SCAN_LAST_FLOP    = SDFHx1_ASAP7_75t_R
 export SCAN_TIE_LOW      = TIELOx1_ASAP7_75t_R L
 export SCAN_STRIP_HEIGHT = 2.7
 export SCAN_SLICE_PORTS  = 8
-export SLICE_SCAN_DESCRIPTION ?= $(PROJECT_ROOT)/build/flow/sf_slice/scan_chains.json
 export SCAN_DESCRIPTION  = $(WORK_HOME)/scan_chains.json
+export SLICE_SCAN_DESCRIPTION ?= $(PROJECT_ROOT)/build/flow/sf_slice/scan_chains.json
 
 export POST_FLOORPLAN_TCL            = $(TOP_FLOW)/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan.tcl
+export POST_GLOBAL_PLACE_TCL         = $(TOP_FLOW)/spine_release.tcl
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-# The lane ports sit on the slices' own lane pins, and the other ports are
-# registered beside their pins, so no port gets a buffer.
-export DONT_BUFFER_PORTS = 1
-export PLACE_DENSITY     = 0.60
-export GPL_TIMING_DRIVEN = 1
+# The lane ports sit on the slices' own lane pins, where no cell fits, and
+# every other port is registered, so no port gets a buffer.
+export DONT_BUFFER_PORTS      = 1
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW)/place_repair.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
-export TOP_TRUNK_BUFFER   = BUFx12f_ASAP7_75t_R
-export TOP_TRUNK_STEP     = 120
-export PRE_CTS_TCL        = $(TOP_FLOW)/trunk.tcl
-export POST_CTS_TCL       = $(TOP_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN  = 10
+export TOP_TRUNK_BUFFER       = BUFx12f_ASAP7_75t_R
+export TOP_TRUNK_STEP         = 120
+export PRE_CTS_TCL            = $(TOP_FLOW)/trunk.tcl
+export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 10
 export SKIP_CTS_REPAIR_TIMING = 1

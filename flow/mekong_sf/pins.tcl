@@ -33,6 +33,10 @@ foreach bterm [$block getBTerms] {
     -location [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] \
       [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]] \
     -pin_size [list [expr { double([$box dx]) / $dbu }] [expr { double([$box dy]) / $dbu }]]
+  set port_box [$bterm getBBox]
+  if { [$port_box xMin] != [$box xMin] || [$port_box xMax] != [$box xMax] } {
+    utl::error FLW 819 "Lane port $name landed off its slice pin."
+  }
   [$bterm getNet] setDoNotTouch 1
   lappend lane_ports $name
 }

@@ -135,7 +135,6 @@ if { [dict size $slices] != 2 * $chain_count } {
 
 # Scan flops of the spine with their clocks
 set flops {}
-set clock_nets {}
 foreach inst [$block getInsts] {
   if { ![string match "${scan_master}*" [[$inst getMaster] getName]] } {
     continue
@@ -161,6 +160,7 @@ if { $total < $chain_count } {
 # the lower segments start near the scan ports and the upper ones run
 # toward their slices.
 set flops [lsort -integer -index 1 $flops]
+set strip_height [expr { $::env(SCAN_STRIP_HEIGHT) * $dbu }]
 set segments {}
 for { set k 0 } { $k < $chain_count } { incr k } {
   set group [lrange $flops [expr { $k * $total / $chain_count }] \
@@ -186,7 +186,6 @@ for { set k 0 } { $k < $chain_count } { incr k } {
     set members [dict get $domains $clock]
     set low [lindex $members 0 1]
     set high [lindex $members end 1]
-    set strip_height [expr { $::env(SCAN_STRIP_HEIGHT) * $dbu }]
     set strips [expr { max(1, round(($high - $low) / $strip_height)) }]
     set keyed {}
     foreach flop $members {

@@ -2,25 +2,16 @@
 # trunk.tcl  Clock trunk up the spine with one tap per slice row
 # ----------------------------------------------------------------------------
 
-set block [ord::get_db_block]
-set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set buffer_master [$db findMaster $::env(TOP_TRUNK_BUFFER)]
-set slice_master [$db findMaster $::env(TOP_SLICE_MASTER)]
-set row_height [$slice_master getHeight]
-set step [expr { round($::env(TOP_TRUNK_STEP) * $dbu) }]
-set x_middle [expr { [$die xMin] + [$slice_master getWidth] + round($::env(TOP_SPINE) * $dbu) / 2 }]
-
 proc trunk_buffer { name input_net x y } {
   # One trunk buffer, placed and kept, driving a net of its own name.
-  upvar block block buffer_master buffer_master
-  set inst [odb::dbInst_create $block $buffer_master $name]
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(TOP_TRUNK_BUFFER)]
+  set inst [odb::dbInst_create $block $master $name]
   [$inst findITerm A] connect $input_net
   set output_net [odb::dbNet_create $block $name]
   $output_net setSigType CLOCK
   [$inst findITerm Y] connect $output_net
-  $inst setLocation [expr { $x - [$buffer_master getWidth] / 2 }] $y
+  $inst setLocation [expr { $x - [$master getWidth] / 2 }] $y
   $inst setPlacementStatus PLACED
   $inst setDoNotTouch 1
   return $output_net
@@ -28,8 +19,9 @@ proc trunk_buffer { name input_net x y } {
 
 proc trunk_run { name input_net x y_from y_to } {
   # Buffers at most one step apart from y_from to y_to, the last at y_to.
-  upvar step step
-  set count [expr { max(1, int(ceil(abs($y_to - $y_from) / double($step)))) }]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set step [expr { $::env(TOP_TRUNK_STEP) * $dbu }]
+  set count [expr { max(1, int(ceil(abs($y_to - $y_from) / $step))) }]
   set net $input_net
   for { set i 1 } { $i <= $count } { incr i } {
     set y [expr { $y_from + ($y_to - $y_from) * $i / $count }]
@@ -49,6 +41,13 @@ proc gated_nets { net } {
   }
   return $found
 }
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set slice_master [[ord::get_db] findMaster $::env(TOP_SLICE_MASTER)]
+set row_height [$slice_master getHeight]
+set x_middle [expr { [$die xMin] + [$slice_master getWidth] + round($::env(TOP_SPINE) * $dbu) / 2 }]
 
 # Sinks of clk
 set root_port [$block findBTerm clk]
