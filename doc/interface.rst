@@ -118,10 +118,12 @@ Opcode   Name      Meaning
 
 ``reqN_ready`` is low while ``rst_n`` is asserted, and stays low after the internal
 reset releases until every slice has finished its invalidation sweep (section 9).
-After that, ``reqN_ready`` falls only when the request at the port cannot be passed
-to its slice (the slice's input queue is full, the slice is in BIST, or the other
-port won the slice in that cycle). A request stays at its port until accepted, and
-the two ports are independent.
+Each port then accepts requests into a two-entry buffer, whatever their slice. A
+request leaves the buffer when its slice has room in its input queue, is not in
+BIST, and the port wins that slice's round-robin choice in that cycle. A request
+for a slice in BIST is accepted and waits in the buffer until the run and its sweep
+have finished, and a later request on that port waits behind it. ``reqN_ready``
+falls only while the buffer is full. The two ports are independent.
 
 5. Decision ports
 =================
@@ -486,7 +488,7 @@ lane_in, lane_out                         in, out  576    clk     lanes, one flo
 req_valid                                 in       1      clk     request from the distributor
 req_port                                  in       1      clk     request port of the request
 req_data                                  in       64     clk     request word
-req_credit                                out      1      clk     pulse per input queue entry freed; 4 credits
+req_credit                                out      1      clk     pulse per input queue entry freed; 6 credits
 dec0_valid, dec1_valid                    out      1      clk     decision toward the arbiter of port 0 or 1
 dec0_data, dec1_data                      out      72     clk     decision word
 dec0_credit, dec1_credit                  in       1      clk     pulse per arbiter buffer entry freed; 4 credits per port
@@ -507,6 +509,6 @@ ijtag_si, ijtag_so                        in, out  1      tck     segment scan i
 ========================================  =======  =====  ======  ===========================================================================================
 
 Credits on ``req_credit``, ``dec0_credit``, ``dec1_credit`` and ``bc_credit`` start
-full when the internal reset releases: the distributor holds 4 request credits for
+full when the internal reset releases: the distributor holds 6 request credits for
 each slice, each slice holds 4 decision credits per port, and each slice holds its
 one broadcast credit.
