@@ -12,7 +12,7 @@ package sf_pkg;
   // Sizes
   // ==========================================================================
 
-  localparam int TRACKER_ENTRIES   = 32;
+  localparam int TRACKER_ENTRIES   = 20;
   localparam int SLICES            = 8;
   localparam int REQ_QUEUE_DEPTH   = 6;
   localparam int DEC_CREDITS       = 4;

@@ -13,6 +13,7 @@ that the stage does not reach.
 Run  Level      Stage      WNS ps  TNS ps    Hold ps  Overflow                   DRC  Area
 ===  =========  =========  ======  ========  =======  =========================  ===  =============================
 001  sf_slice   placement  +8.6    0         -5.5     18 gcell edges, 18 tracks  --   29,535 um2 core, 55.6%
+002  sf_slice   synthesis  +17.7   0         --       --                         --   3,387 um2 cells, 26,032 cells
 010  mekong_sf  placement  -382.7  -307,938  -4.9     1 gcell edge, 1 track      --   285,620 um2 die
 011  mekong_sf  placement  -143.1  -7,961    -6.2     none                       --   7,203 um2 cells
 012  mekong_sf  placement  +11.6   0         -6.2     none                       --   7,140 um2 cells, 49,626 cells
