@@ -216,13 +216,19 @@ its own.
 
 Between the two request ports the order is free: two requests for one slice in
 one cycle are passed on by a round-robin choice per slice. Within one port,
-decisions for one line leave in request order. Decisions for different lines may
-leave in any order, on either port.
+decisions for one line leave in request order, with one exception: BCAST_INV and
+GRANT come from the broadcast engine and can leave before an earlier MEM_READ or
+NONE for the same line, because those hold no tracker entry and wait in the
+slice's own decision queue. Every other earlier decision for the line holds a
+tracker entry, so the write miss is not decided until that entry is freed.
+Decisions for different lines may leave in any order, on either port.
 
 A read miss holds no tracker entry. The home side must not deliver the fill of a
 MEM_READ to a core that has since answered an invalidate for the line: a core with
 a read outstanding answers an invalidate for that line only after its fill
-arrives, and then drops the filled copy.
+arrives, and then drops the filled copy. The same rule makes a BCAST_INV that
+overtakes an earlier MEM_READ of the same line safe: the reader's acknowledgment,
+and so the GRANT, waits for the reader's fill.
 
 6. Completion input
 ===================
