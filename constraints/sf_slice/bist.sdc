@@ -1,0 +1,22 @@
+# ----------------------------------------------------------------------------
+# bist.sdc  Memory BIST mode of sf_slice
+# ----------------------------------------------------------------------------
+
+set clk_period  937
+set tck_period  20000
+set constraints [file dirname [info script]]
+
+source [file join $constraints clocks.sdc]
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# BIST runs at speed from the TAP in functional configuration, so the test
+# controls stay low while tck loads and reads the segment.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join $constraints drivers.sdc]
+source [file join $constraints ports.sdc]
+source [file join $constraints async.sdc]

@@ -1,0 +1,32 @@
+# ----------------------------------------------------------------------------
+# flow.sdc  Implementation constraints of sf_slice
+# ----------------------------------------------------------------------------
+
+set clk_period  937
+set tck_period  20000
+set constraints [file dirname [info script]]
+
+source [file join $constraints clocks.sdc]
+source [file join $constraints drivers.sdc]
+source [file join $constraints ports.sdc]
+source [file join $constraints async.sdc]
+
+# ============================================================================
+# Test controls
+# ============================================================================
+
+# test_mode and scan_en stay free here, unlike in the sign-off modes, so
+# that placement and repair see the scan paths together with the functional
+# ones, and shift paths get their hold buffers.
+set test_controls [get_ports {test_mode scan_en}]
+set outside       [at_mean_arrival clk]
+
+set_input_delay {*}$outside -max 550 $test_controls
+set_input_delay {*}$outside -min 0   $test_controls
+
+# test_mode is a strap that changes only with the clocks stopped.
+set_false_path -from [get_ports test_mode]
+
+# scan_en changes only between shift and capture, with a whole 10 ns shift
+# cycle to settle, so only its hold is repaired here.
+set_false_path -setup -from [get_ports scan_en]

@@ -1,0 +1,98 @@
+# ----------------------------------------------------------------------------
+# mekong_sf.toml  Sign-off configuration of the top level
+# ----------------------------------------------------------------------------
+
+include = "signoff/mekong_sf.limits.toml"
+design  = "designs/mekong_sf.json"
+
+[files]
+synth = "build/synth/mekong_sf/synth.v"
+def   = "build/flow/mekong_sf/results/asap7/mekong_sf/base/6_final.def"
+gds   = "build/flow/mekong_sf/results/asap7/mekong_sf/base/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/mekong_sf/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mekong_sf/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/mekong_sf/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/mekong_sf/bist.sdc"]
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name = "sf_slice"
+lef  = "build/views/sf_slice/sf_slice.lef"
+gds  = "build/flow/sf_slice/results/asap7/sf_slice/base/6_final.gds"
+lib  = { slow = "build/views/sf_slice/sf_slice_slow.lib", typical = "build/views/sf_slice/sf_slice_typical.lib", fast = "build/views/sf_slice/sf_slice_fast.lib" }
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# Outside shift mode the scan pins keep the same half period as in it.
+[[timing.port]]
+name       = ["scan_in", "scan_out"]
+modes      = ["func", "capture", "bist"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps the flops for scan flops and stitches the chains through the slices by placement"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "axi_rst_n"]
+modes  = ["shift", "capture"]
+reason = "test mode bypasses the reset synchronizers, and the tester holds the resets still around shift and capture"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func", "bist"]
+reason = "asserted asynchronously and released through the two-flop synchronizer u_reset.u_rst_sync_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["axi_rst_n"]
+modes  = ["func", "bist"]
+reason = "asserted asynchronously and released through the two-flop synchronizer u_reset.u_rst_sync_axi"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["lc_test_disable"]
+reason = "lifecycle strap entering tck through the two-flop synchronizer u_tap.u_lock_sync"
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+reason = "the test reset asserts and releases with tck stopped, as IEEE 1149.1 allows"
