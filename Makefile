@@ -1,0 +1,66 @@
+# ----------------------------------------------------------------------------
+# Makefile  Build, checks, sign-off and hand-off of mekong-sf
+# ----------------------------------------------------------------------------
+
+.DEFAULT_GOAL := all
+
+include tools/synth.mk
+include tools/pnr_top.mk
+include mk/model.mk
+include mk/checks.mk
+
+SIGNOFF      ?= signoff
+SIGNOFF_JOBS ?= 4
+SIGNOFF_OUT  := build/signoff
+
+.PHONY: all ci ci-bench ci-flow ci-early signoff signoff-slice signoff-top handoff
+
+# ============================================================================
+# Full build
+# ============================================================================
+
+# Both levels to GDS, the slice first because the top reads its views.
+all: slice-finish slice-views top-finish
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# Bench, mutants and the rules of the configuration at both levels, the
+# slice through placement with its floorplan check, equivalence of the
+# placed netlist, and the early checks of both levels.
+ci: ci-bench ci-flow ci-early
+
+ci-bench:
+	$(SIGNOFF) run signoff/sf_slice.toml --only lock,design,bench,mutants \
+	  -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci.sf_slice
+	$(SIGNOFF) run signoff/mekong_sf.toml --only lock,design,bench,mutants \
+	  -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci.mekong_sf
+
+ci-flow:
+	$(MAKE) slice-place
+	$(MAKE) slice-report slice-check
+	$(MAKE) eq-slice-scan
+
+ci-early: ci-flow synth-top
+	$(SIGNOFF) run signoff/sf_slice.toml --early $(SLICE_RESULTS)/3_place.def \
+	  -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early.sf_slice
+	$(SIGNOFF) run signoff/mekong_sf.toml --early $(SYNTH_DIR)/mekong_sf/synth.v \
+	  -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early.mekong_sf
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# One whole run at a time: the slice, whose pass the top's levels check
+# needs, then the top, then the project's own checks.
+signoff: all
+	$(MAKE) signoff-slice
+	$(MAKE) signoff-top
+	$(MAKE) checks
+
+signoff-slice:
+	$(SIGNOFF) run signoff/sf_slice.toml -j $(SIGNOFF_JOBS)
+
+signoff-top:
+	$(SIGNOFF) run signoff/mekong_sf.toml -j $(SIGNOFF_JOBS)
