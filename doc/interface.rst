@@ -158,7 +158,7 @@ Kind  Name          target_core   handle       Meaning for the home side
 0     MEM_READ      requester     {slice, 63}  read miss: fetch the line from memory for the requester
 1     SNOOP_SHARED  owner         {slice, e}   the owner forwards the line and keeps no exclusive copy; DONE when done
 2     SNOOP_UNIQUE  owner         {slice, e}   the owner forwards the line and invalidates it; requester becomes owner
-3     BCAST_INV     requester     {slot, 63}   invalidate the line in all 64 cores; each answers INV_ACK to slot
+3     BCAST_INV     requester     {slot, u}     invalidate the line in all 64 cores; each answers INV_ACK to slot
 4     GRANT         requester     {slice, e}   every core has answered BCAST_INV; the requester owns the line
 5     BACK_INV      victim owner  {slice, e}   eviction: the victim owner writes back or drops the victim line
 6     WRITEBACK     requester     {slice, e}   owner release: write the data back; DONE once ordered at memory
@@ -166,7 +166,14 @@ Kind  Name          target_core   handle       Meaning for the home side
 ====  ============  ============  ===========  =======================================================================
 
 The broadcast slot of a write miss equals the slice number, so ``handle[8:6]`` of
-BCAST_INV names the slice as well.
+BCAST_INV names the slice as well. Its ``handle[5:0]`` is ``{5'b11111, u}``, where
+u is the slot's use bit, which toggles each time the slot is taken. Every INV_ACK
+returns the handle of its BCAST_INV.
+
+The home side sends the DONE of a decision at these points: for SNOOP_SHARED,
+SNOOP_UNIQUE and GRANT once the requester has received the line; for BACK_INV
+once the victim owner's data is at memory or the owner has dropped a clean line;
+for WRITEBACK once the write-back is ordered at memory.
 
 5.3 Outcome of a lookup
 -----------------------
@@ -223,12 +230,13 @@ slice's own decision queue. Every other earlier decision for the line holds a
 tracker entry, so the write miss is not decided until that entry is freed.
 Decisions for different lines may leave in any order, on either port.
 
-A read miss holds no tracker entry. The home side must not deliver the fill of a
-MEM_READ to a core that has since answered an invalidate for the line: a core with
-a read outstanding answers an invalidate for that line only after its fill
-arrives, and then drops the filled copy. The same rule makes a BCAST_INV that
-overtakes an earlier MEM_READ of the same line safe: the reader's acknowledgment,
-and so the GRANT, waits for the reader's fill.
+A read miss holds no tracker entry. A core with a read outstanding for a line
+answers an invalidate for that line at once, and the fill that arrives afterwards
+completes the load that missed but is not installed in the core's cache. Holding
+the answer until the fill arrives can deadlock, because a later read of the line
+can wait in the tracker behind the write whose GRANT waits for that answer. The
+same rule makes a BCAST_INV that overtakes an earlier MEM_READ of the same line
+safe: the read is ordered before the write, and its data is used once.
 
 6. Completion input
 ===================
@@ -253,14 +261,17 @@ The completion kinds are listed below.
 Kind    Name      Effect
 ======  ========  ======================================================
 0       DONE      frees tracker entry handle[5:0] of slice handle[8:6]
-1       INV_ACK   records core as answered in broadcast slot handle[8:6]
+1       INV_ACK   records core as answered in broadcast slot handle[8:6], use bit handle[0]
 2 to 7  reserved  dropped, counted in PROTO_ERR
 ======  ========  ======================================================
 
 A DONE that names an entry that is free or still waiting is dropped and counted in
-PROTO_ERR. A second INV_ACK from one core for one use of a slot is dropped and
-counted in PROTO_ERR. A slot is freed only after all 64 cores have answered and its
-GRANT has left, so no acknowledgment can arrive for an earlier use of a slot.
+PROTO_ERR. An INV_ACK that names an idle slot, carries the other use bit, or
+repeats a core that has already answered the same use is dropped and counted in
+PROTO_ERR. A slot is freed only after all 64 cores have answered and its GRANT has
+left the decision port. A duplicate of a slot's last answer can still wait in the
+completion buffer when the slot is taken again, and the use bit keeps it out of
+the new use.
 
 6.2 Credits
 -----------
@@ -505,7 +516,7 @@ cmp_valid                                 in       1      clk     DONE completio
 cmp_entry                                 in       6      clk     entry freed
 ready                                     out      1      clk     slice accepts requests (sweep done, no BIST)
 bist_active                               out      1      clk     BIST run or its drain or sweep in progress
-evt                                       out      7      clk     event pulses: lookup, hit, miss, eviction, ECC corrected, ECC uncorrectable, protocol error
+evt                                       out      8      clk     event pulses: lookup, hit, miss, eviction, ECC corrected, ECC uncorrectable, protocol errors (request, DONE)
 err_set, err_way                          out      9, 3   clk     set and way of the ECC event in the same cycle
 ijtag_sel                                 in       1      tck     MBIST_ACCESS selected and allowed
 ijtag_reset                               in       1      tck     TAP in Test-Logic-Reset

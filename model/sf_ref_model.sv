@@ -179,6 +179,7 @@ package sf_ref_model;
     bit             looked_up = 0;
     bit             held_candidate = 0;
     bit             held_known = 0;
+    longint         passed_by = -1;
     logic [2:0]     pending[$];
     int             line_entry = -1;
     logic [45:0]    victim_choices[$];
@@ -230,6 +231,7 @@ package sf_ref_model;
     int     acks = 0;
     longint last_ack = 0;
     bit     granted = 0;
+    bit     use_bit = 0;
   endclass
 
   // ==========================================================================
@@ -265,6 +267,8 @@ package sf_ref_model;
     longint        decisions[8] = '{default: '0};
     longint        lookups_checked = 0;
     longint        loose_choices = 0;
+    longint        passes = 0;
+    int            highest_entry[SLICES] = '{default: -1};
 
     function new();
       foreach (slots[s]) slots[s] = new();
@@ -474,6 +478,7 @@ package sf_ref_model;
     // ------------------------------------------------------------------------
 
     function bit entry_number_ok(int slice, int number, string what);
+      if (number != NO_ENTRY && number > highest_entry[slice]) highest_entry[slice] = number;
       if (number == NO_ENTRY || number >= tracker_entries) begin
         fail($sformatf("%s names entry %0d of slice %0d, outside 0 to %0d", what, number, slice, tracker_entries - 1));
         return 1'b0;
@@ -547,6 +552,15 @@ package sf_ref_model;
       new_version(state, 1'b0, 0, cycle);
     endfunction
 
+    // An uncorrectable error clears the way before the lookup
+    function void lose_line(logic [45:0] address, longint cycle);
+      sf_line state = line_state(address);
+      sf_set  set   = set_state(slice_of(address), set_of(address));
+      if (state.slot >= 0) set.valid[state.slot] = 1'b0;
+      state.slot = -1;
+      new_version(state, 1'b0, 0, cycle);
+    endfunction
+
     // ------------------------------------------------------------------------
     // Decisions
     // ------------------------------------------------------------------------
@@ -597,12 +611,23 @@ package sf_ref_model;
       longint   replays = 0;
 
       // Within a port, decisions for one line leave in request order
+      // Only a BCAST_INV may pass, and only an earlier request that is then
+      // decided without an entry (MEM_READ or NONE).
       foreach (order_queue[i]) begin
         sf_request other = order_queue[i];
         if (other.port == r.port && other.word.line == r.word.line && other.order < r.order && !other.looked_up) begin
-          fail($sformatf("decision %s at cycle %0d overtook the earlier %s on its port", decision_text(d), cycle,
-                         request_text(other)));
+          if (d.kind == BCAST_INV && r.word.opcode == OP_WRITE) begin
+            other.passed_by = r.word.txn;
+            passes++;
+          end else begin
+            fail($sformatf("decision %s at cycle %0d overtook the earlier %s on its port", decision_text(d), cycle,
+                           request_text(other)));
+          end
         end
+      end
+      if (r.passed_by >= 0 && !(d.kind inside {MEM_READ, NONE})) begin
+        fail($sformatf("%s was passed by the BCAST_INV of txn %0d, so it must be decided without an entry, but got %s",
+                       request_text(r), r.passed_by, decision_text(d)));
       end
 
       r.looked_up      = 1'b1;
@@ -794,13 +819,20 @@ package sf_ref_model;
 
     function bit start_broadcast(sf_request r, decision_word_t d, longint cycle);
       sf_slot slot = slots[r.slice];
-      if (!check_fields(d, r.word.line, int'(r.word.core), BCAST_INV, r, r.slice, NO_ENTRY, "broadcast")) return 1'b0;
+      // The slot's use bit toggles with each use and stands in handle bit 0
+      if (!check_fields(d, r.word.line, int'(r.word.core), BCAST_INV, r, r.slice, NO_ENTRY - 1 + int'(!slot.use_bit),
+                        "broadcast")) return 1'b0;
       if (slot.active && slot.acks < CORES) begin
         fail($sformatf("BCAST_INV for %s reuses slot %0d, which has only %0d acknowledgments",
                        request_text(r), r.slice, slot.acks));
         return 1'b0;
       end
+      if (slot.active && !slot.granted) begin
+        fail($sformatf("BCAST_INV for %s reuses slot %0d before its GRANT has left", request_text(r), r.slice));
+        return 1'b0;
+      end
       slot.active     = 1'b1;
+      slot.use_bit    = !slot.use_bit;
       slot.request_id = r.id;
       slot.acks       = 0;
       slot.granted    = 1'b0;
@@ -871,7 +903,10 @@ package sf_ref_model;
         end
         CMP_INV_ACK: begin
           sf_slot slot = slots[slice];
-          if (!slot.active || slot.acks == CORES) begin
+          if (!slot.active || c.handle[0] != slot.use_bit) begin
+            proto_lo++;
+            proto_hi++;
+          end else if (!slot.active) begin
             proto_hi++;
           end else if (slot.acked[c.core]) begin
             proto_lo++;

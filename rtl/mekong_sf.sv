@@ -193,12 +193,15 @@ module mekong_sf
   logic                  ack_valid;
   logic [SLICE_W-1:0]    ack_slot;
   logic [CORE_W-1:0]     ack_core;
+  logic                  ack_use;
   logic                  cmp_kind_error;
   logic                  bcast_ack_error;
   logic [1:0]            bcast_valid;
   logic [1:0][DEC_W-1:0] bcast_data;
   logic [1:0]            bcast_taken;
   logic [SLICES-1:0]     bcast_busy;
+  logic [1:0]            grant_left;
+  logic [1:0][SLICE_W-1:0] grant_slot;
 
   sf_cmp_ingress u_cmp_ingress (
     .clk        (clk),
@@ -212,6 +215,7 @@ module mekong_sf
     .ack_valid  (ack_valid),
     .ack_slot   (ack_slot),
     .ack_core   (ack_core),
+    .ack_use    (ack_use),
     .kind_error (cmp_kind_error)
   );
 
@@ -224,10 +228,13 @@ module mekong_sf
     .ack_valid    (ack_valid),
     .ack_slot     (ack_slot),
     .ack_core     (ack_core),
+    .ack_use      (ack_use),
     .ack_error    (bcast_ack_error),
     .dec_valid    (bcast_valid),
     .dec_data     (bcast_data),
     .dec_taken    (bcast_taken),
+    .grant_left   (grant_left),
+    .grant_slot   (grant_slot),
     .busy         (bcast_busy)
   );
 
@@ -245,6 +252,8 @@ module mekong_sf
     .bcast_valid  (bcast_valid[0]),
     .bcast_data   (bcast_data[0]),
     .bcast_taken  (bcast_taken[0]),
+    .grant_left   (grant_left[0]),
+    .grant_slot   (grant_slot[0]),
     .dec_valid    (dec0_valid),
     .dec_ready    (dec0_ready),
     .dec_data     (dec0_data)
@@ -260,6 +269,8 @@ module mekong_sf
     .bcast_valid  (bcast_valid[1]),
     .bcast_data   (bcast_data[1]),
     .bcast_taken  (bcast_taken[1]),
+    .grant_left   (grant_left[1]),
+    .grant_slot   (grant_slot[1]),
     .dec_valid    (dec1_valid),
     .dec_ready    (dec1_ready),
     .dec_data     (dec1_data)

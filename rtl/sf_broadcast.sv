@@ -13,10 +13,13 @@ module sf_broadcast
   input  logic                         ack_valid,
   input  logic [SLICE_W-1:0]           ack_slot,
   input  logic [CORE_W-1:0]            ack_core,
+  input  logic                         ack_use,
   output logic                         ack_error,
   output logic [1:0]                   dec_valid,
   output logic [1:0][DEC_W-1:0]        dec_data,
   input  logic [1:0]                   dec_taken,
+  input  logic [1:0]                   grant_left,
+  input  logic [1:0][SLICE_W-1:0]      grant_slot,
   output logic [SLICES-1:0]            busy
 );
 
@@ -60,8 +63,10 @@ module sf_broadcast
 
   // Slot s serves slice s alone and holds its request word
   logic [SLICES-1:0]            busy_q;
+  logic [SLICES-1:0]            use_q;
   logic [SLICES-1:0]            inv_sent_q;
   logic [SLICES-1:0]            complete_q;
+  logic [SLICES-1:0]            granted_q;
   logic [SLICES-1:0][CORES-1:0] mask_q;
   logic [SLICES-1:0][BC_W-1:0]  request_q;
   logic [SLICES-1:0]            port_of;
@@ -88,13 +93,21 @@ module sf_broadcast
 
     // Decision waiting in the slot
     assign send_inv   = ~inv_sent_q[s];
-    assign pending[s] = busy_q[s] & (send_inv | complete_q[s]);
-    assign word[s]    = send_inv ? {line, core, KIND_BCAST_INV, txn_id, SLICE_W'(s), NO_ENTRY}
+    assign pending[s] = busy_q[s] & ~granted_q[s] & (send_inv | complete_q[s]);
+    assign word[s]    = send_inv ? {line, core, KIND_BCAST_INV, txn_id, SLICE_W'(s), NO_ENTRY[ENTRY_W-1:1], use_q[s]}
                                  : {line, core, KIND_GRANT, txn_id, SLICE_W'(s), entry};
 
-    // Acknowledgments
-    assign ack_hit    = ack_valid & (ack_slot == SLICE_W'(s));
-    assign ack_bad[s] = ack_hit & (~busy_q[s] | mask_q[s][ack_core]);
+    // Acknowledgments. The use bit toggles with every allocation, so that a
+    // duplicate of the last answer of one use, still in the completion
+    // buffer when the slot is taken again, is not counted in the next use.
+    logic ack_slot_hit;
+    logic left;
+
+    assign left = (grant_left[0] & (grant_slot[0] == SLICE_W'(s))) | (grant_left[1] & (grant_slot[1] == SLICE_W'(s)));
+
+    assign ack_slot_hit = ack_valid & (ack_slot == SLICE_W'(s));
+    assign ack_hit      = ack_slot_hit & busy_q[s] & (ack_use == use_q[s]);
+    assign ack_bad[s]   = ack_slot_hit & (~busy_q[s] | (ack_use != use_q[s]) | mask_q[s][ack_core]);
     for (genvar c = 0; c < CORES; c++) begin : g_core
       assign mask_next[c] = mask_q[s][c] | (ack_hit & (ack_core == CORE_W'(c)));
     end
@@ -102,8 +115,10 @@ module sf_broadcast
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         busy_q[s]       <= 1'b0;
+        use_q[s]        <= 1'b0;
         inv_sent_q[s]   <= 1'b0;
         complete_q[s]   <= 1'b0;
+        granted_q[s]    <= 1'b0;
         mask_q[s]       <= '0;
         slice_credit[s] <= 1'b0;
       end else begin
@@ -111,8 +126,10 @@ module sf_broadcast
         if (!busy_q[s]) begin
           if (in_valid[s]) begin
             busy_q[s]     <= 1'b1;
+            use_q[s]      <= ~use_q[s];
             inv_sent_q[s] <= 1'b0;
             complete_q[s] <= 1'b0;
+            granted_q[s]  <= 1'b0;
             mask_q[s]     <= '0;
           end
         end else begin
@@ -122,9 +139,12 @@ module sf_broadcast
             if (send_inv) begin
               inv_sent_q[s] <= 1'b1;
             end else begin
-              busy_q[s]       <= 1'b0;
-              slice_credit[s] <= 1'b1;
+              granted_q[s] <= 1'b1;
             end
+          end
+          if (granted_q[s] && left) begin
+            busy_q[s]       <= 1'b0;
+            slice_credit[s] <= 1'b1;
           end
         end
       end

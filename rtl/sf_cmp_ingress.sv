@@ -16,6 +16,7 @@ module sf_cmp_ingress
   output logic               ack_valid,
   output logic [SLICE_W-1:0] ack_slot,
   output logic [CORE_W-1:0]  ack_core,
+  output logic               ack_use,
   output logic               kind_error
 );
 
@@ -106,6 +107,7 @@ module sf_cmp_ingress
       done_entry <= handle[ENTRY_W-1:0];
       ack_slot   <= handle[HANDLE_W-1 -: SLICE_W];
       ack_core   <= core;
+      ack_use    <= handle[0];
     end
   end
 

@@ -154,16 +154,17 @@ module sf_csr
   // Protocol errors
   // --------------------------------------------------------------------------
 
-  logic [9:0]  proto_events;
-  logic [3:0]  proto_add_q;
+  logic [17:0] proto_events;
+  logic [4:0]  proto_add_q;
   logic [31:0] proto_q;
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      proto_events[s] = evt_q[s][EVT_PROTOCOL_ERROR];
+      proto_events[2*s]     = evt_q[s][EVT_PROTOCOL_ERROR];
+      proto_events[2*s + 1] = evt_q[s][EVT_DONE_ERROR];
     end
-    proto_events[8] = cmp_kind_error;
-    proto_events[9] = bcast_ack_error;
+    proto_events[16] = cmp_kind_error;
+    proto_events[17] = bcast_ack_error;
   end
 
   always_ff @(posedge clk) begin
@@ -171,7 +172,7 @@ module sf_csr
       proto_add_q <= '0;
       proto_q     <= '0;
     end else begin
-      proto_add_q <= 4'($countones(proto_events));
+      proto_add_q <= 5'($countones(proto_events));
       if (proto_clear) begin
         proto_q <= '0;
       end else begin

@@ -14,6 +14,8 @@ module sf_decision_arb
   input  logic                         bcast_valid,
   input  logic [DEC_W-1:0]             bcast_data,
   output logic                         bcast_taken,
+  output logic                         grant_left,
+  output logic [SLICE_W-1:0]           grant_slot,
   output logic                         dec_valid,
   input  logic                         dec_ready,
   output logic [DEC_W-1:0]             dec_data
@@ -197,5 +199,27 @@ module sf_decision_arb
 
   assign dec_valid = out_valid_q;
   assign dec_data  = out_data_q;
+
+  // --------------------------------------------------------------------------
+  // GRANT departures
+  // --------------------------------------------------------------------------
+
+  // A broadcast slot is freed only once its GRANT has left the port, so the
+  // slot's next BCAST_INV cannot pass it on the other port.
+  localparam int KIND_LSB = TXN_W + HANDLE_W;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_left <= 1'b0;
+    end else begin
+      grant_left <= out_pop && (out_data_q[KIND_LSB +: KIND_W] == KIND_GRANT);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_pop) begin
+      grant_slot <= out_data_q[HANDLE_W-1 -: SLICE_W];
+    end
+  end
 
 endmodule

@@ -114,7 +114,8 @@ package sf_pkg;
   localparam int EVT_ECC_CORRECTED   = 4;
   localparam int EVT_ECC_UNCORRECTED = 5;
   localparam int EVT_PROTOCOL_ERROR  = 6;
-  localparam int EVT_W               = 7;
+  localparam int EVT_DONE_ERROR      = 7;
+  localparam int EVT_W               = 8;
 
   // ==========================================================================
   // Line address fields

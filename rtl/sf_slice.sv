@@ -36,7 +36,7 @@ module sf_slice #(
   input  logic [5:0]    cmp_entry,
   output logic          ready,
   output logic          bist_active,
-  output logic [6:0]    evt,
+  output logic [7:0]    evt,
   output logic [8:0]    err_set,
   output logic [2:0]    err_way,
   input  logic          ijtag_sel,

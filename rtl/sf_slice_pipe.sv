@@ -755,27 +755,9 @@ module sf_slice_pipe
   // Events
   // ==========================================================================
 
-  logic [1:0] protocol_pending;
-  logic [2:0] protocol_total;
-  logic       protocol_out;
-  logic       reserved_decided;
+  logic reserved_decided;
 
   assign reserved_decided = decide & decided & is_reserved;
-
-  // A DONE error and a reserved opcode can meet in one cycle. The second
-  // pulse then leaves a cycle later, so the counter at the top misses neither.
-  assign protocol_total = 3'(protocol_pending) + 3'(done_error) + 3'(reserved_decided);
-  assign protocol_out   = (protocol_total != '0);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      protocol_pending <= '0;
-    end else if (protocol_total > 3'd3) begin
-      protocol_pending <= 2'd3;
-    end else begin
-      protocol_pending <= 2'(protocol_total - 3'(protocol_out));
-    end
-  end
 
   always_comb begin
     next_evt                      = '0;
@@ -785,7 +767,8 @@ module sf_slice_pipe
     next_evt[EVT_EVICTION]        = decide & write_evict;
     next_evt[EVT_ECC_CORRECTED]   = decide & |way_fixed;
     next_evt[EVT_ECC_UNCORRECTED] = decide & |way_uncorrectable;
-    next_evt[EVT_PROTOCOL_ERROR]  = protocol_out;
+    next_evt[EVT_PROTOCOL_ERROR]  = reserved_decided;
+    next_evt[EVT_DONE_ERROR]      = done_error;
   end
 
   assign next_err_set = p3_set;
