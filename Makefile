@@ -8,6 +8,7 @@ include tools/synth.mk
 include tools/pnr_top.mk
 include mk/model.mk
 include mk/checks.mk
+include mk/handoff.mk
 
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 4

@@ -1,0 +1,9 @@
+# ----------------------------------------------------------------------------
+# extract.tcl  Parasitics of a final layout database
+# ----------------------------------------------------------------------------
+
+read_db $::env(ODB)
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(SPEF)
