@@ -9,13 +9,13 @@ mekong-sf integration notes
 1. Block at the boundary
 ========================
 
-mekong-sf is a hard block of about 300 x 900 um, placed once in each memory
-quadrant. Its outline and internal floorplan are given in section 9 of the mekong-sf
-specification, and its ports, decisions and registers in the mekong-sf interface
-definition. All ports except the mesh lanes sit on the south edge within the 50 um
-width of the spine. The lanes enter on the south edge of each column and leave on
-its north edge. M8 and M9 carry only power, and the block routes signals on M1 to
-M7.
+mekong-sf is a hard block of 308.232 x 926.640 um (run 010), placed once in each
+memory quadrant. Its outline and internal floorplan are given in section 9 of the
+mekong-sf specification, and its ports, decisions and registers in the mekong-sf
+interface definition. All ports except the mesh lanes sit on the south edge within
+the spine, between 131.2 and 177.1 um from the west edge. The lanes enter on the
+south edge of each column and leave on its north edge. M8 and M9 carry only power,
+and the block routes signals on M1 to M7.
 
 2. Clocks and resets
 ====================
@@ -65,16 +65,19 @@ The slices of a column abut and their lane pins match in x, and the lanes need n
 top-level wiring between rows. The lane pins of the block lie on M5 at the same x on
 the south and north edges, spread evenly over the width of each column. A
 neighboring block on the mesh channel abuts or routes to them at those x positions.
-The input and output budget is 420 ps at both edges.
+The input and output budget is 420 ps at both edges. Each lane port lies on the lane
+pin of a slice in the bottom or top row, so a lane output is driven by that slice's
+lane flop with no cell of the top in between.
 
 5. Power bumps and grid
 =======================
 
-The block expects a bump array at 50 um pitch over its whole outline, with VDD and
-VSS alternating along each row and column. Each bump connects to the M9 straps of
-its net under the pad, and the LEF abstract shows those straps as the power pins of
-the block. The bump plan of the chip must keep this array in place, because the IR
-drop of the block is checked only from the bumps inward.
+The block expects a bump array at 50 um pitch over its whole outline, 6 bumps across
+and 18 along, with VDD and VSS alternating along each row and column. Each bump
+connects to the M9 straps of its net under the pad, and the LEF abstract shows those
+straps as the power pins of the block. The bump plan of the chip must keep this
+array in place, because the IR drop of the block is checked only from the bumps
+inward.
 
 The static IR limit of 3% per rail covers the block from the bumps to the cell rails
 and the macro pins. Drop in the package and in the bumps belongs to the budget of
@@ -124,7 +127,10 @@ bypass bit to each of the three DR scans, and the scans of the primary TAP that
 select this TAP come on top. The whole sequence must end within 40,000 cycles of
 clk, which leaves more than 30,000 cycles for that overhead. A BIST run drops the
 ownership of all lines in its slice, and the test program may start it only while no
-core holds a line of this quadrant.
+core holds a line of this quadrant. During a run a request for a slice under test is
+accepted into the two-entry buffer of its port and waits there, and later requests
+on that port wait behind it. A port whose oldest request is for a slice under test
+serves no other slice until the run and its sweep have finished.
 
 8. Lifecycle test disable
 =========================
@@ -147,23 +153,26 @@ ports, which the test controller of the chip must protect.
 The block relies on the home side for the rules below. Each is stated in the
 interface definition, at the section given.
 
-====  ======================================================================  =======
-Item  Obligation                                                              Section
-====  ======================================================================  =======
-1     send a completion only against a credit, with the credit count zero     6.2
+====  ====================================================================  =======
+Item  Obligation                                                            Section
+====  ====================================================================  =======
+1     send a completion only against a credit, with the credit count zero   6.2
       while rst_n is asserted
-2     accept decisions and send completions without waiting for reqN_ready    6.2
-3     answer each decision that holds an entry with one DONE, and each        5.2
+2     accept decisions and send completions without waiting for reqN_ready  6.2
+3     answer each decision that holds an entry with one DONE, and each      5.2
       BCAST_INV with one INV_ACK from each of the 64 cores
-4     send the DONE of a WRITEBACK only once the write-back is ordered at     5.2
+4     send the DONE of a WRITEBACK only once the write-back is ordered at   5.2
       memory
-5     make a core with a read outstanding answer an invalidate for that line  5.4
-      only after its fill, and then drop the filled copy
-6     after rst_n, discard all completions owed from before the reset, and    9.1
+5     make a core with a read outstanding for a line answer an invalidate   5.4
+      for that line at once, and complete the load with the fill that
+      follows without installing it
+6     accept a BCAST_INV or GRANT ahead of an earlier MEM_READ or NONE for  5.4
+      the same line on the same port
+7     after rst_n, discard all completions owed from before the reset, and  9.1
       make the cores drop ownership of the lines of the quadrant, before
       using the credits
-7     start BIST only while no core holds a line of the quadrant              11.4
-====  ======================================================================  =======
+8     start BIST only while no core holds a line of the quadrant            11.4
+====  ====================================================================  =======
 
 10. Hand-off views
 ==================

@@ -26,17 +26,17 @@ specification describes the implementation behind it.
 
 The main figures of the block are listed below.
 
-=============  ==============================================================================
+=============  =============================================================================
 Item           Value
-=============  ==============================================================================
+=============  =============================================================================
 Clock          clk, 937 ps at SS, 0.63 V, 100 C
-Slices         8 hardened partitions (sf_slice), planned at 26,000 cells each
-Top logic      planned at 15,000 cells, all in the spine
+Slices         8 hardened partitions (sf_slice)
+Top logic      all in the spine between the two slice columns
 Tag macros     fakeram_256x128, 8 per slice, 64 in the block
 Tracked lines  4,096 per slice (512 sets of 8 ways), 32,768 per block
-Tracker        TRACKER_ENTRIES per slice, planned 32, accepted 16 to 48 after trial synthesis
+Tracker        TRACKER_ENTRIES = 20 entries per slice, set by trial synthesis (section 10.4)
 Mesh lanes     two 288-bit lanes per column, one flop per bit in each slice
-=============  ==============================================================================
+=============  =============================================================================
 
 1.1 Storage layout
 ------------------
@@ -73,7 +73,7 @@ The top contains the units below.
 Unit                                     Function
 =======================================  ======================================================================
 sf_req_ingress (2)                       port register and skid buffer of a request port
-sf_distributor                           slice hash, per-slice round robin between the two ports, 4 request
+sf_distributor                           slice hash, per-slice round robin between the two ports, 6 request
                                          credits per slice
 sf_decision_arb (2)                      round robin over the 8 slices and the broadcast engine, 4-entry buffer
                                          per slice, spine registers for rows 2 and 3, output register
@@ -90,20 +90,23 @@ sf_rst_sync, sf_cdc_sync, sf_clock_gate  wrappers for reset synchronizers, synch
 
 A slice contains the units below.
 
-=============  ====================================================================
-Unit           Function
-=============  ====================================================================
-sf_slice_io    port registers for requests, decisions, completions and credits
-sf_slice_pipe  issue, reservations, set-conflict stalls, decision forming, 4-entry
-               write queue
-sf_tracker     TRACKER_ENTRIES address-matched entries, per-line wait order, replay
-sf_tag_array   eight sf_tag_ram wrappers with BIST collars, in two banks of four
-sf_secded      SEC-DED encode and decode of one way entry
-sf_way_match   raw tag compare of 8 ways, syndrome check, victim choice
-sf_lane_stage  576 lane flops, one per bit
-sf_mbist       March C- engine on all 8 macros in parallel
-sf_ijtag_seg   segment-insertion bits and BIST test data registers, on tck
-=============  ====================================================================
+=================  ====================================================================
+Unit               Function
+=================  ====================================================================
+sf_slice_io        port registers for requests, decisions, completions and credits
+sf_slice_pipe      6-entry input queue, issue, reservations, set-conflict stalls,
+                   decision forming
+sf_slice_wq        4-entry tag write queue
+sf_slice_decq (2)  4-entry decision queue of one port and its 4 credits toward the
+                   arbiter
+sf_tracker         TRACKER_ENTRIES address-matched entries, per-line wait order, replay
+sf_tag_array       eight sf_tag_ram wrappers with BIST collars, in two banks of four
+sf_secded          SEC-DED encode and decode of one way entry
+sf_way_match       raw tag compare of 8 ways, syndrome check, victim choice
+sf_lane_stage      576 lane flops, one per bit
+sf_mbist           March C- engine on all 8 macros in parallel
+sf_ijtag_seg       segment-insertion bits and BIST test data registers, on tck
+=================  ====================================================================
 
 3. Slice pipeline
 =================
@@ -117,7 +120,7 @@ and the address register inside the macro ends P1.
 =====  ===============================================================================
 Stage  Work
 =====  ===============================================================================
-P0     slice input register and 4-entry input queue
+P0     slice input register and 6-entry input queue
 P1     choice of one lookup (a replay before a new request) and of at most one queued
        tag write in the other bank, reservations, tracker compare, macro address and
        enables
@@ -125,7 +128,8 @@ P2     macro read (218 ps in the typical view), raw tag compare and syndrome of 
        ways, registered with the 512 read bits
 P3     hit, miss and victim, tracker allocation and linking, decision, merged tag word
        pushed to the write queue, one extra cycle on a correctable error
-P4     decision output register and broadcast request register
+P4     decision queue of the port, passed straight through when empty, decision output
+       register and broadcast request register
 =====  ===============================================================================
 
 The macro read in P1 is speculative. The tracker compare runs beside it and its
@@ -148,18 +152,26 @@ The pipeline has the four stalls below and no data bypass.
 1. P1 does not issue a lookup whose set matches an operation in P2 or P3 or a
    write in the write queue.
 2. P1 issues a lookup only when it can reserve the tracker entries of section
-   3.4, one write-queue slot, two decision credits toward the arbiter of its port
-   and, for a WRITE, the broadcast credit of the slice. What P2 and P3 already
-   hold is counted, and P3 returns what it did not use.
+   3.4, one write-queue slot and one slot in the decision queue of its port.
+   What P2 and P3 already hold is counted, and P3 returns what it did not use.
 3. When the write queue holds two or more writes, P1 gives the next cycle of
    their bank to the oldest write.
 4. A correctable error makes P3 take one extra cycle, stalling P1 and P2, and
-   decide from the corrected ways. The corrected word is written with the
-   update of the lookup. A hard single-bit fault thus costs one cycle per access
-   and cannot loop.
+   decide from the corrected ways. A hard single-bit fault thus costs one cycle
+   per access and cannot loop.
 
-An uncorrectable error clears the way, which is then treated as invalid, and is
-logged with its set and way.
+A lookup reserves one decision slot, not the two of the plan, because a slice sends
+at most one decision per lookup on its decision port. BCAST_INV and GRANT come from
+the broadcast engine. The decision queue spends its own 4 credits toward the arbiter
+of its port.
+
+A lookup writes one 128-bit word. With a tag update it writes the word of the
+updated way's pair, which carries the corrected ways of that pair. Without a tag
+update it writes back the word of its first faulty way, an uncorrectable way before
+a corrected one. An error in another pair of the same set is therefore not repaired,
+and is counted and reported again at the next lookup of the set. An uncorrectable
+error clears the way, which is then treated as invalid, and is logged with its set
+and way.
 
 3.4 Tracker
 -----------
@@ -169,7 +181,9 @@ entry records the line, its set and way, the core, opcode, txn_id and port of th
 request, and the entry that waits behind it. The rules below are binding.
 
 1. A request whose line matches a valid entry is held in its own entry behind the
-   last entry of that line, and is replayed once its predecessor is freed.
+   last entry of that line, and is replayed once its predecessor is freed. This
+   holds for every opcode, so a reserved opcode is answered with NONE only after
+   the transfer on its line has completed.
 2. P3 links a request only behind a predecessor that is still valid and still
    holds the same line, counting a DONE in the same cycle. Otherwise the request
    is marked ready to replay at once. An entry freed and reused between P1 and P3
@@ -179,10 +193,21 @@ request, and the entry that waits behind it. The rules below are binding.
    more. One freed entry is enough for the oldest waiter to proceed.
 4. A read miss takes no entry. A RELEASE by the owner takes an entry, which its
    DONE frees once the write-back is ordered at memory.
-5. A way recorded by an entry is busy. Victim choice excludes busy ways, and a
-   write miss whose set has no free and no idle way waits in its entry on the set
-   until an entry of that set is freed.
-6. Each entry is freed by the DONE that names its handle. A replayed request that
+5. A way recorded by an entry is busy. When an entry is freed, the request
+   waiting behind it on the same line takes over its recorded way, and a request
+   that P3 marks ready at once records the way of its line if the lookup hit.
+   The way then stays busy until that request has replayed. Victim choice skips
+   the ways recorded by other entries, but a replay may use the way that its own
+   entry records.
+6. A write miss whose set has no free and no idle way waits in its entry on the
+   set. It is woken when an entry of that set is freed, and also when a lookup of
+   that set queues a tag write or frees its own entry. It is marked ready at once
+   when a completion in its P3 cycle frees an entry of its set.
+7. The broadcast slot of slice s is slot s. The write miss that sends the
+   broadcast request takes the slot at P3. A write miss that finds the slot busy
+   waits in its own entry. While the slot is free, one such write miss is woken
+   per cycle, in turn, until one of them or a new write miss takes it.
+8. Each entry is freed by the DONE that names its handle. A replayed request that
    needs no entry frees its own.
 
 3.5 Invalidation sweep and reset
@@ -204,27 +229,78 @@ and the tracker untouched.
 The rules below close the cases where messages of one line can cross. The message
 model checks them with cores, the home pipe, one slice and the broadcast engine, and
 the pipeline model checks the stalls and tracker rules of section 3 cycle by cycle,
-with a completion allowed in any cycle.
+with a completion allowed in any cycle. Each rule names in parentheses the
+counterexample that a model gives without it. Most of these are also cases of the
+testbench, as the mekong-sf design review lists.
 
-1. A core with a read outstanding answers an invalidate for that line only after
-   its fill arrives, and then drops the filled copy. The invalidates of a later
-   write miss cannot overtake the fill of the reader, and a read miss needs
-   no tracker entry and no ordering rule in the home pipe.
+1. A core with a read outstanding for a line answers an invalidate for that line
+   at once. The fill that arrives afterwards completes the load that missed but
+   is not installed, and a read still in the request path drops its fill in the
+   same way. A read miss therefore needs no tracker entry and the home pipe no
+   ordering rule. An installed fill leaves a shared copy beside the new owner
+   (read_fill_kept_after_invalidate). Holding the answer until the fill
+   deadlocks instead, because a read looked up after the write waits behind the
+   write's entry while the GRANT waits for the held answer
+   (read_answer_held_until_fill).
 2. An owner release holds a tracker entry until its write-back is ordered at
-   memory. A read of the line on the other port waits behind it and cannot fetch
-   stale data.
+   memory, so a read of the line on the other port waits behind it
+   (release_without_tracker_entry). A release from a core that is no longer the
+   tracked owner is answered with NONE, and until then that core answers snoops
+   from its write-back buffer.
 3. A second INV_ACK from one core for one use of a broadcast slot is dropped and
-   counted in PROTO_ERR. A slot is freed only after all 64 cores have answered and
-   its GRANT has left.
+   counted in PROTO_ERR (duplicate_ack_same_slot). A duplicate of the last answer
+   can still wait in the completion input when the slot is freed and used again
+   (duplicate_ack_reused_slot). Each slot therefore toggles a use bit at each
+   allocation, carries it in the handle of BCAST_INV and back in INV_ACK, and
+   drops and counts an answer with the other bit (commit fa0f5ff).
 4. After rst_n the home side discards all completions owed from before the
-   reset. The block cannot tell an old completion from a new one, because the
-   9-bit handle has no room for an epoch.
+   reset, because the 9-bit handle has no room for an epoch
+   (reset_old_completion). A completion that names a free entry or an idle slot
+   is dropped and counted in PROTO_ERR.
+
+The tracker rules of section 3.4 rest on counterexamples as well. Rule 2 needs both
+its terms (link_same_cycle_completion, link_to_reallocated_entry). Without the way
+taken over in rule 5, a write miss evicts the line of a request that has just been
+woken (wake_set_waiter_evicts_line, wake_without_way). A replay that could not use
+the way of its own entry would wait on a set that nothing wakes
+(replay_blocked_by_own_way). A replay that reserved two entries instead of one gave
+no counterexample, and one is kept because it stalls replays less often.
+
+The models also fix the home-side rules below.
+
+- The DONE of a snoop hit or of a write grant is sent once the requester has
+  received the line, so a request replayed behind it finds the new owner
+  holding the line.
+- The DONE of a BACK_INV is sent once the owner's data is at memory.
+- A read hit makes the owner write the line to memory and keep a shared copy.
+- The GRANT of a write miss carries memory data, and a core that upgrades from a
+  shared copy loses it to the broadcast like every other core.
 
 4.2 Model coverage
 ------------------
 
-This section is completed from model/murphi/README.rst, which gives the sizes at
-which each model runs and what it leaves out.
+Both models run with ``make model`` outside CI, each within five minutes on 4
+threads. Every check was seen to fail once, on a fix switched off or on a model with
+one rule broken. The runs recorded in model/murphi/README.rst are listed below.
+
+=================  ========  =====  =====  =========  =======  =====  =========  ========
+Run                Model     Cores  Lines  Ways       Entries  Ports  States     Result
+=================  ========  =====  =====  =========  =======  =====  =========  ========
+messages           message   3      1      1          4        2      6,365,912  no error
+messages_eviction  message   3      2      1          4        1      6,594,174  no error
+messages_reuse     message   2      2      2          4        1      763,392    no error
+pipeline           pipeline         4      2 per set  4               1,526,520  no error
+=================  ========  =====  =====  =========  =======  =====  =========  ========
+
+Two lines on both ports ran past five minutes, so evictions are checked on one port.
+The message model leaves out the full sizes, the exclusive state, the order among
+requests, the cycles of the slice and the home pipe, ECC errors, BIST and a reset
+while a core owns a line. It keeps the decisions of each port in order, so the
+passing allowed by section 5.4 of the interface definition is covered by the
+testbench alone. The pipeline model has one bank with two sets of two ways, four
+tracker entries and two write-queue entries, and leaves out stall 4, owner releases,
+P0, P4 and the broadcast engine. It reserves the broadcast credit at P1 as the plan
+did, so rule 7 of section 3.4 is covered by the testbench alone.
 
 5. Performance
 ==============
@@ -243,10 +319,10 @@ cycles share a set.
 The completion input carries one completion per cycle for the whole block, and each
 write miss needs 64 INV_ACK. The block sustains one write miss per 64 cycles, and
 the throughput workload takes most of its tag updates from hits, owner releases and
-evictions. Each port delivers at most one request per cycle, and the decision
-credits of a slice limit one port to less than 0.5 lookups per cycle (section 5.3).
-The rate of 0.8 is measured with traffic aimed at one slice and split about evenly
-between the two ports.
+evictions. Each port delivers at most one request per cycle, so the rate is measured
+with traffic aimed at one slice and split about evenly between the two ports. The
+throughput run of the testbench aims it at slice 6, in row 3, where the credit loops
+are longest, and measures 0.943 lookups per cycle on the RTL of commit f7c8ba9.
 
 5.2 Latency
 -----------
@@ -267,39 +343,51 @@ decision port register   1          1          1                      1
 Total cycles             8          9          9                      10
 =======================  =========  =========  =====================  =====================
 
-The limit is 11 cycles. The distributor reaches each row in one cycle of plain wire,
-and an empty arbiter buffer passes a decision straight to the output register.
-Neither adds a cycle.
+The limit is 11 cycles, and the latency run of the testbench measures 10 at worst on
+the RTL of commit f7c8ba9. The distributor reaches each row in one cycle of plain
+wire, and an empty arbiter buffer passes a decision straight to the output register.
+Neither adds a cycle. The pass-through is the worst functional path of the top once
+the clock tree is in (run 021, -191.8 ps). A register in its place would add a cycle
+to every latency above and bring a write miss of rows 2 and 3 to the limit.
 
 5.3 Credits
 -----------
 
-Each path that the top cannot stall is credited. The counts and the loops that size
+Each path that its receiver cannot stall is credited, and the slice reserves the
+slots of its decision queues in the same way. The counts and the loops that size
 them are listed below. A loop runs from the cycle a credit is taken to the first
 cycle it can be taken again.
 
-============================  =====  ========================================  ==============================
-Credit                        Count  Loop                                      Rate carried
-============================  =====  ========================================  ==============================
-request, per slice            4      4 cycles for rows 0 and 1, 5 for rows 2   1.0 and 0.8 requests per cycle
-                                     and 3 with a spine register on the
-                                     return
-decision, per slice and port  4      6 cycles for the used credit (7 for rows  4/9 and 4/10 lookups per cycle
-                                     2 and 3), 3 for the one returned at P3    and port
-broadcast, per slice          1      at least 64 cycles of INV_ACK             one write miss in flight per
-                                                                               slice
-completion                    8      4 cycles in the block plus the latency h  one completion per cycle while
-                                     of the home side                          h is at most 4
-============================  =====  ========================================  ==============================
+=======================================  =====  ===========================================  ==============================
+Credit                                   Count  Loop                                         Rate carried
+=======================================  =====  ===========================================  ==============================
+request, per slice                       6      4 cycles for rows 0 and 1, 5 for rows 2 and  1.0 requests per cycle in
+                                                3 (distributor, P0, P1, credit register,     every row
+                                                spine register)
+decision queue slot, per slice and port  4      4 cycles (P1 to P4)                          1.0 lookups per cycle and port
+decision, per slice and port             4      4 cycles for rows 0 and 1 (queue, slice      1.0 and 0.8 decisions per
+                                                output register, arbiter credit register,    cycle and port
+                                                slice input register), 5 for rows 2 and 3
+                                                with the spine register
+broadcast slot, per slice                1      at least 64 cycles of INV_ACK                one write miss in flight per
+                                                                                             slice
+completion                               8      4 cycles in the block plus the latency h of  one completion per cycle while
+                                                the home side                                h is at most 4
+=======================================  =====  ===========================================  ==============================
 
-The decision loop is 3 cycles from P1 to P4, one to the output register of the
-arbiter, one back to the slice and one to reuse. A lookup takes two decision credits
-for 9 credit-cycles (10 in rows 2 and 3). Two ports then carry 0.89 lookups per
-cycle to a slice of rows 0 and 1 and 0.8 to one of rows 2 and 3. The request credits
-of rows 2 and 3 also carry 0.8 requests per cycle. Rows 2 and 3 meet the rate with
-no margin, and any longer return path would put them below it. A broadcast slot is
-held for at least 64 cycles, and the completion input limits the block to one write
-miss per 64 cycles in any case, so one credit per slice costs no throughput.
+The plan had 4 request credits per slice. Against the 5-cycle loop of rows 2 and 3
+they capped a slice of those rows at 4 / 5 = 0.8 requests per cycle, with no room
+for a single stall. Six credits carry a full request per cycle in every row and
+leave one to cover a stall. A lookup holds one slot of its port's decision queue for
+4 cycles, and the queue's 4 credits carry 0.8 decisions per cycle and port from rows
+2 and 3, or 1.6 per slice over the two ports.
+
+Rule 7 of section 3.4 replaces the plan's reservation of the broadcast slot at P1.
+Reserving it at P1 for every WRITE held a slice to 0.723 lookups per cycle in the
+throughput run (commit f7c8ba9), because every WRITE, hits included, waited while
+the slot was busy. A slot is held for at least 64 cycles, and the completion input
+limits the block to one write miss per 64 cycles in any case, so one slot per slice
+costs no throughput.
 
 6. Test
 =======
@@ -327,31 +415,21 @@ shift cycle::
 
     L_top = ceil(F_top / 4) + 16 L_slice + 1
 
-The flop counts are estimated below from the register widths of sections 1 to 3,
-until synthesis gives the real ones.
+The chains as stitched are listed below. The slice figures rest on the netlist with
+32 tracker entries, which the top of run 012 also holds. At 20 entries synthesis
+gives 5,169 flops per slice (run 002).
 
-=================================  =====  =======================================================
-Unit                               Flops  Basis
-=================================  =====  =======================================================
-sf_tracker                         2,560  32 entries of about 80 bits
-P2 register                        576    512 read bits, 8 compare results and 8 syndromes
-write queue                        560    4 words of 128 bits with address and valid
-sf_lane_stage                      576    one per lane bit
-input queue, P1, P3 and P4         710    request words, decision words and broadcast request
-sf_mbist, credits and events       150    counters, fail addresses and pass bits
-Slice                              5,130  L_slice of about 640
-sf_decision_arb (2)                5,460  64 buffer entries of 72 bits, 8 spine registers, output
-                                          registers
-sf_csr                             1,640  48 counters of 32 bits and control
-sf_broadcast                       1,110  8 slots with request and a 64-bit acknowledgment mask
-sf_distributor and sf_req_ingress  840    8 request registers, port and skid registers
-sf_cmp_ingress                     190    8 entries of 18 bits
-Top                                9,240  L_top of about 12,600
-=================================  =====  =======================================================
+=====  =============================  ======  ================  ===
+Level  Scan flops                     Chains  Length            Run
+=====  =============================  ======  ================  ===
+slice  5,885                          8       735 or 736        001
+top    9,818, of which 83 on axi_clk  4       14,225 or 14,226  012
+=====  =============================  ======  ================  ===
 
-The 8 chains of a slice differ by at most one flop, and the 4 top chains differ by
-at most one flop, since each holds the same slice chains. Both levels lie well
-within 5% of their mean. A full shift at 100 MHz takes about 126 us per pattern.
+A top chain holds 2,454 or 2,455 flops of the spine, the 16 chains of its two slices
+and the last flop. The chains of each level differ by one flop, well within 5% of
+their mean. The START synchronizer of each slice also stays out of the chains. A
+full shift at 100 MHz takes 14,226 cycles, or 142 us per pattern.
 
 6.2 Memory BIST
 ---------------
@@ -370,10 +448,15 @@ invalidation sweep                     256
 Total                                  2,821, against a limit of 4,000
 =====================================  ===============================
 
+The unit testbench of sf_mbist measures 2,819 cycles from the synchronized START to
+DONE, sweep included (commit 1c24001).
+
 A start stops the slice accepting requests and waits until its tracker and write
 queue are empty, with completions still taken, before the march begins. That drain
-depends on the home side and is not counted above. BIST drops all ownership in its
-slice and is allowed only while no core holds a line of the quadrant.
+depends on the home side and is not counted above. Meanwhile a request for the slice
+is accepted into the two-entry buffer of its port and waits there, as section 4.3 of
+the interface definition states. BIST drops all ownership in its slice and is
+allowed only while no core holds a line of the quadrant.
 
 6.3 TAP access
 --------------
@@ -398,10 +481,11 @@ Total                                                                     424
 =====  =================================================================  ==========
 
 The sequence takes 424 x 20 ns = 8.48 us, or about 9,050 cycles of clk, against the
-limit of 40,000. A DONE of 0 in step 6 means that the run overran its bound, which
-counts as a failure. On a failure, a DR scan of 96 bits that sets each SIB2 and a
-read of the 608-bit chain with FAIL add 714 TCK, and the whole sequence still takes
-about 24,300 cycles of clk.
+limit of 40,000. The BIST run of the testbench measures 9,157 cycles for it (commit
+e3ebecc). A DONE of 0 in step 6 means that the run overran its bound, which counts
+as a failure. On a failure, a DR scan of 96 bits that sets each SIB2 and a read of
+the 608-bit chain with FAIL add 714 TCK, and the whole sequence still takes about
+24,300 cycles of clk.
 
 7. Clocks and resets
 ====================
@@ -428,14 +512,29 @@ synchronizers, and the results are read only after DONE.
 7.2 Clock structure
 -------------------
 
-clk enters at the south end of the spine and runs up a trunk with one tap per slice
-row. Each tap feeds the clk pins of the two slices of its row. Each slice builds its
-own tree, and its insertion delay is taken from its timing view. The tree of the top
-is balanced against the tap delay plus that insertion delay, which gives the top
+clk enters at the south end of the spine and runs up a trunk of BUFx12f buffers to
+the middle of the spine, where it splits to the quarter points and again to the
+middle of each slice row. Each tap feeds the clk pins of the two slices of its row
+and the spine registers near them. Each slice builds its own tree. Below each tap
+the tree of the top is balanced against the insertion delay of the slices, taken
+from their timing views (274 to 336 ps at SS, run 020), which gives the top
 registers and the slice port registers the same clock arrival. The macros' clock
 pins hang on the register tree beside the registers that drive them, not on a
-separate early branch, which keeps their hold padding small. axi_clk reaches only
-sf_csr near the south ports. tck reaches sf_tap and the segment of each slice.
+separate early branch, which keeps their hold padding small.
+
+axi_clk reaches only sf_csr near the south ports, but it must arrive with clk,
+because the two clocks rise together at the ports and sf_csr trades data with clk
+registers. axi_clk therefore runs 3.24 um east of the clk trunk, through the same
+buffers and lengths of wire, to the tap of row 0. The clk tree spends about 220 ps
+more below its taps to reach the slices, and BUFx4f stages at the axi_clk tap make
+that up. A chain at the port alone cannot track clk from SS to FF, because the delay
+of its cells falls to 0.52 of the SS value at FF, while that of the clk path, half
+of it wire, falls only to 0.60 (run 020).
+
+After detailed routing the arrival at every slice clock pin and the mean arrival of
+the clk and axi_clk registers are measured on the extracted wires, and BUFx4f stages
+are added at the taps and at the end of the axi_clk chain to bring them in line (run
+022). tck reaches sf_tap and the segment of each slice.
 
 7.3 Resets
 ----------
@@ -443,12 +542,12 @@ sf_csr near the south ports. tck reaches sf_tap and the segment of each slice.
 rst_n and axi_rst_n are asserted asynchronously and released through two-flop
 synchronizers (sf_rst_sync), whose output is a synchronous reset for the flops of
 its domain. Each slice registers its rst_n once at the pin before fanning it out,
-because the reset would otherwise have to reach 5,000 flops within the 159 ps that
-the slice keeps of an input path (section 10.3). The extra cycle is hidden behind
-the invalidation sweep. The TAP state, the IR, the segment-insertion bits, the
-update stages and the lc_test_disable synchronizer reset asynchronously on trst_n
-(DFFASRHQNx1), so trst_n works with tck stopped. The lc_test_disable synchronizer
-resets to 1.
+because the reset would otherwise have to reach about 5,200 flops within the 359 ps
+that the slice keeps of an input path (section 10.3). The extra cycle is hidden
+behind the invalidation sweep. The TAP state, the IR, the segment-insertion bits,
+the update stages and the lc_test_disable synchronizer reset asynchronously on
+trst_n (DFFASRHQNx1), so trst_n works with tck stopped. The lc_test_disable
+synchronizer resets to 1.
 
 8. Power
 ========
@@ -471,7 +570,7 @@ top    M9     vertical    straps fed from the bumps
 =====  =====  ==========  ====================================================
 
 The bumps form one array at 50 um pitch across the block, with VDD and VSS
-alternating along each row and column. The 300 x 900 um block holds 6 x 18 = 108
+alternating along each row and column. The outline of section 9.2 holds 6 x 18 = 108
 bumps, 54 of each net. Each bump connects to the M9 straps of its net under its pad.
 The M9 strap pairs must therefore be spaced closer than the pad width.
 
@@ -510,21 +609,25 @@ netlist and are estimates while the macros have only a typical view.
 9.1 Slice
 ---------
 
-A slice is a tall rectangle of aspect 1:1.8 at 54% utilization, counted as cells and
-macros over the core. Its outline follows from its area::
+A slice is a tall rectangle of aspect about 1:1.8 at 54% utilization, counted as
+cells and macros over the core. Its outline follows from the synthesized cell area
+A_cells, taken with the scan flops that replace the plain ones::
 
-    A_core = (8 x 16.72 x 84 + N x a) / 0.54,   W = sqrt(A_core / 1.8),   H = 1.8 W
+    A_core = (8 x 16.72 x 84 + A_cells) / 0.54,   W = sqrt(A_core / 1.8),   H = 1.8 W
 
-The planned N = 26,000 cells at an average a = 0.15 um2, a fifth of them scan flops
-of 0.36 um2 and the rest near 0.09 um2, gives A_core = (11,236 + 3,900) / 0.54 =
-28,030 um2, or W = 125 um and H = 225 um. The synthesized N and a replace these
-estimates.
+The outline in use comes from the netlist with 32 tracker entries (run 001), a core
+of 128.088 x 230.580 um (29,535 um2) in a die of 129.168 x 231.660 um. At 20 entries
+synthesis gives 3,387 um2 of cells against 4,114 um2 at 32 (run 002), so the rule
+gives a smaller outline for the present RTL. A die height that is a multiple of
+0.192 um, the common multiple of the M4 and M6 pitches, puts every slice row of the
+top on one track grid. The present height is not, so the top lays its M4 and M6
+tracks per row to reach the slice pins (run 022).
 
 The macros are 16.72 x 84 um with all pins on their west edge in M4. Bank 0 forms a
 row of four at the south edge and bank 1 a row of four at the north edge. In each
 row the macros face each other in pairs across two vertical channels, which hold the
-collars, the read registers and the way compare. The dimensions across and along the
-slice are given below.
+collars, the read registers and the way compare. The dimensions planned across and
+along the slice are given below.
 
 ===============  ===========  ===========================================================
 Part             Size         Reason
@@ -539,38 +642,41 @@ middle band      57 um        lane flops, tracker, pipeline and write queue
 ===============  ===========  ===========================================================
 
 The lanes enter on the south edge and leave on the north edge at the same x. Their
-576 pins are spread evenly over the width of the slice, 0.217 um apart, which is 4.5
-M5 tracks. Each lane crosses the macro rows on M5 and jogs on M6 to its flop in the
-middle band. Requests, decisions, completions, credits, IJTAG and scan pins, 345 in
-all, are on the east edge facing the spine, on M4 and M6 within the middle band's
-height.
+576 pins are spread evenly over the width of the slice, from 1.5 to 127.2 um in the
+outline of run 001. Each lane crosses the macro rows on M5 and jogs on M6 to its
+flop in the middle band. Requests, decisions, completions, credits, IJTAG and scan
+pins, 345 in all, are on the east edge facing the spine, on M4 and M6 between 87.5
+and 144.1 um, within the middle band.
 
 9.2 Top
 -------
 
 The top is two columns of four slices around a spine. The right column is mirrored
 about the y axis so that its pins face the spine. Stacked slices abut, so their lane
-pins meet and the block has no channel between rows. A channel between a slice and
-the spine, if one is needed for the pin wiring, is at most 12 um wide and lies
-within the spine. The placement is given below.
+pins meet and the block has no channel between rows. The placement of run 010 is
+given below.
 
-=====  ======  ===  ===========  ===========
-Slice  Column  Row  Origin (um)  Orientation
-=====  ======  ===  ===========  ===========
-0      west    0    0, 0         R0
-1      east    0    175, 0       MY
-2      west    1    0, 225       R0
-3      east    1    175, 225     MY
-4      west    2    0, 450       R0
-5      east    2    175, 450     MY
-6      west    3    0, 675       R0
-7      east    3    175, 675     MY
-=====  ======  ===  ===========  ===========
+=====  ======  ===  ================  ===========
+Slice  Column  Row  Origin (um)       Orientation
+=====  ======  ===  ================  ===========
+0      west    0    0, 0              R0
+1      east    0    179.064, 0        MY
+2      west    1    0, 231.660        R0
+3      east    1    179.064, 231.660  MY
+4      west    2    0, 463.320        R0
+5      east    2    179.064, 463.320  MY
+6      west    3    0, 694.980        R0
+7      east    3    179.064, 694.980  MY
+=====  ======  ===  ================  ===========
 
-The die is 2 x 125 + 50 = 300 um wide and 4 x 225 = 900 um tall. The spine holds all
-top logic but takes only about 2,300 um2 of cells against 45,000 um2. Its width is
-set by the wires that run up it. The wires that pass the boundary between rows 1 and
-2 are counted below from the slice ports of section 13 of the interface definition.
+The die is 2 x 129.168 + 49.896 = 308.232 um wide and 4 x 231.660 = 926.640 um tall.
+The spine is the whole number of 0.054 um sites nearest 50 um that puts the lane
+pins of the mirrored east column on the M5 tracks of the top. Its cell rows stand
+4.32 um clear of each slice, which leaves a channel well within the 12 um limit and
+41.256 um of rows. The spine holds all top logic, 7,140 um2 of placed cells in
+38,230 um2 of rows (run 012), so its width is set by the wires that run up it. The
+wires that pass the boundary between rows 1 and 2 are counted below from the slice
+ports of section 13 of the interface definition.
 
 ==============================================  =========  ============
 Group                                           Per slice  Rows 2 and 3
@@ -594,12 +700,17 @@ M3 with repeaters. The width needed is::
     W_spine = N_wires / (u x t)
 
 with t = 57 tracks per um on M3, M5 and M7 and a routing use u of one half, which
-gives 44 um. The congestion map of the first top placement replaces u.
+gives 44 um. The routed top bears this out (run 022). Global routing ended with 34
+gcell edges one track over the adjusted capacity, each with free tracks beside it,
+and detailed routing left no violation.
 
 All ports but the lanes, 447 in all, sit on the south edge, centered on the spine
 and within its width, where they take 14% of the vertical tracks. Rows 2 and 3 are
 more than 450 um from the south ports, and their decisions pass one spine register
-before the arbiter.
+before the arbiter. The arbiters belong beside the ports. During global placement
+the spine above rows 0 and 1 takes cells only up to 10% density, which keeps the
+port logic beside the lower two rows (run 011), and the output registers of both
+arbiters are kept in a band 20 um high along the south edge of the spine (run 021).
 
 9.3 Routing layers
 ------------------
@@ -672,43 +783,108 @@ Ports                   Clock              Input and output delay
 ----------------
 
 The port budgets of a slice split each boundary path between the slice and the top.
-Each functional slice port is registered near its pin. The slice keeps 159 ps of the
-909 ps left after uncertainty, and the top gets 750 ps for the wire to the farthest
-row. Two stacked slices share one lane hop, which requires D_in + D_out >= 909 ps.
-D_in = 420 ps is fixed by the block's own lane input, which leaves D_out = 490 ps. A
-scan hop across the boundary starts at a lockup latch on the falling edge and has
-half of the 10 ns period, split as 1.5 ns in the sending slice, 2 ns of top wiring
-and 1.5 ns in the receiving one. The budgets are given below.
+Each functional slice port is registered near its pin. A slice port meets a spine
+flop of the top over up to 700 um of wire in rows 2 and 3, and the top's part of
+such a path at SS sets the budgets below. The wire is taken on M5 and M6 with a
+BUFx12f every 100 um, and each sum includes the 5% derate.
 
-=============  ===========================================  ==========  =============  ============================================
-Group          Ports                                        Clock       Budget         Derivation
-=============  ===========================================  ==========  =============  ============================================
-inputs         ``req_*``, ``cmp_*``, ``dec0_credit``,       clk         750 ps input   909 - 159 ps inside
-               ``dec1_credit``, ``bc_credit``, ``rst_n``
-outputs        ``dec0_*``, ``dec1_*``, ``bc_*``,            clk         750 ps output  909 - 159 ps inside
-               ``req_credit``, ``ready``, ``bist_active``,
-               ``evt``, ``err_*``
-lane input     ``lane_in``                                  clk         420 ps input   the lane input budget of the block
-lane output    ``lane_out``                                 clk         490 ps output  909 - 420 ps
-scan input     ``scan_in``                                  clk, shift  8.5 ns input   arrival 5 + 1.5 + 2 ns after the rising edge
-scan output    ``scan_out``                                 clk, shift  3.5 ns output  10 - 5 - 1.5 ns
-scan enable    ``scan_en``                                  clk, shift  7 ns input     2 ns of top buffer tree, 3 ns in the slice
-IJTAG serial   ``ijtag_si``, ``ijtag_so``                   tck         10 ns          adjacent segments split one 20 ns period
-IJTAG decodes  ``ijtag_sel``, ``ijtag_reset``,              tck         5 ns input     leaves 5 ns to the falling-edge update stage
-               ``ijtag_capture``, ``ijtag_shift``,
-               ``ijtag_update``, ``ijtag_lock``
-=============  ===========================================  ==========  =============  ============================================
+=======================================  ==========  ===========
+Top part of the path                     Input side  Output side
+=======================================  ==========  ===========
+spine flop clock to output (DFFHQNx1)    95 ps
+700 um of wire with repeaters            385 ps      385 ps
+one gate of top logic ahead of the flop              50 ps
+spine flop setup                                     30 ps
+Total with derate                        505 ps      490 ps
+Budget                                   550 ps      500 ps
+=======================================  ==========  ===========
 
-The longest request wire of the top runs from the distributor near the south ports
-to the pins of row 3, about 800 um, and must fit in 750 ps less the clock-to-output
-delay of its register. The first top placement measures it.
+The slice keeps the rest of the 909 ps left after uncertainty, 359 ps from an input
+pin to its port register and 409 ps from a port register to an output pin, each over
+about 60 um. The lanes pass between abutting slices and take the same split, so a
+lane hop spends 409 + 359 = 768 ps in the two slices. No cell can stand between
+abutting pins, so each lane output must be driven hard enough to meet the slew limit
+at the pin of the slice above, and the hold margin of a lane hop must come from the
+slices (runs 012 and 022). A scan output leaves a lockup latch on the falling edge,
+so each side of a slice scan pin gets a quarter of the clk period in shift mode. The
+budgets are given below.
+
+=======  ===========================================  ==========  ===========================
+Group    Ports                                        Clock       Budget
+=======  ===========================================  ==========  ===========================
+inputs   ``req_*``, ``cmp_*``, ``dec0_credit``,       clk         550 ps input
+         ``dec1_credit``, ``bc_credit``, ``rst_n``,
+         ``slice_id``
+outputs  ``dec0_*``, ``dec1_*``, ``bc_*``,            clk         500 ps output
+         ``req_credit``, ``ready``, ``bist_active``,
+         ``evt``, ``err_*``
+lanes    ``lane_in``, ``lane_out``                    clk         550 ps input, 500 ps output
+scan     ``scan_in``, ``scan_out``                    clk, shift  2.5 ns each way
+IJTAG    ``ijtag_sel``, ``ijtag_reset``,              tck         4 ns each way
+         ``ijtag_capture``, ``ijtag_shift``,
+         ``ijtag_update``, ``ijtag_lock``,
+         ``ijtag_si``, ``ijtag_so``
+=======  ===========================================  ==========  ===========================
+
+The tck ports get 4 ns each way against about 0.6 ns of wire from the TAP. Paths
+that start or end on a falling edge of tck at the top have half a period, and the
+timing of the top holds them to it. test_mode and scan_en are fixed by case analysis
+in every sign-off mode.
 
 10.4 Cell count
 ---------------
 
+TRACKER_ENTRIES was set by trial synthesis of the slice at six depths (run 002).
+Twenty entries give 26,032 cells, the count nearest the planned 26,000, against
+29,847 at 32. A slice then holds 20 concurrent owner transfers, 160 in the block.
+Cell area grows steadily with the depth, by about 64 um2 and 80 flops per entry, but
+the count moves by up to 2,800 cells between neighbouring depths, because the repair
+within synthesis reacts to the worst path of each run.
+
 Hold repair on the macros' 138 inputs each (1,104 per slice) and on the shift paths
-adds buffers that synthesis does not count, which can add about a quarter to the
-synthesized count. TRACKER_ENTRIES is set from the synthesized count, and each run
-records the placed count beside it::
+adds buffers that synthesis does not count, so each run records the placed count
+beside the synthesized one::
 
     N_placed = N_synth + N_hold + N_repair
+
+The counts recorded so far are listed below.
+
+=================  =========  ==============  ===
+Level              Synthesis  Placed          Run
+=================  =========  ==============  ===
+slice, 32 entries  30,131     34,862          001
+slice, 20 entries  26,032     not placed yet  002
+top                41,509     49,626          012
+=================  =========  ==============  ===
+
+Placement added 3,405 repair buffers and 1,393 port buffers to the slice of run 001.
+The 8,117 cells that placement added to the top are almost all repeaters. Behind the
+clock tree, hold repair added 868 buffers to the top (run 020), and the repair at
+global routing inserted 2,118 hold buffers and removed 2,831 repeaters (run 022).
+
+The top's own logic is 41,984 cells in the netlist of run 020, 2.8 times the 15,000
+of the plan. This is a deviation from the estimate, and no logic was added to reach
+it. The netlist holds 9,877 flops, close to the 9,240 that the plan estimated, but
+the planned 15,000 cells left little beyond one cell per flop. An ASAP7 flop has
+only an inverted output and no enable, so most flops bring an inverter and a hold
+multiplexer with them, and the netlist holds 10,115 INVx1 and 7,694 AO32 cells. Most
+of the flops are storage that the plan itself requires, as the table below shows.
+
+==============================  =========  =======================================================
+Unit                            Flops      Storage
+==============================  =========  =======================================================
+sf_decision_arb (2)             2 x 2,783  4-entry buffer of 72 bits per slice and port, spine and
+                                           output registers
+sf_csr                          1,843      48 counters of 32 bits, control and error log
+sf_broadcast                    1,353      8 slots, each with a 64-bit acknowledgment mask and its
+                                           request
+sf_distributor                  573        8 slice request registers and their credit counts
+sf_cmp_ingress                  203        8-entry completion buffer
+sf_req_ingress (2)              2 x 131    port and skid registers
+sf_tap and reset synchronizers  77         TAP state, IR and synchronizers
+Top                             9,877
+==============================  =========  =======================================================
+
+Sign-off allows a synthesized count of at most 1.5 times the cells set in the
+specification's limits, 30,000 for the top and 52,000 for a slice, so the bar of
+the top is 45,000 cells and its 41,984 lie within it.
