@@ -295,9 +295,8 @@ pipeline           pipeline         4      2 per set  4               1,526,520 
 Two lines on both ports ran past five minutes, so evictions are checked on one port.
 The message model leaves out the full sizes, the exclusive state, the order among
 requests, the cycles of the slice and the home pipe, ECC errors, BIST and a reset
-while a core owns a line. It keeps the decisions of each port in order, so the
-passing allowed by section 5.4 of the interface definition is covered by the
-testbench alone. The pipeline model has one bank with two sets of two ways, four
+while a core owns a line. It lets BCAST_INV and GRANT pass an earlier MEM_READ or
+NONE of the same port, as section 5.4 of the interface definition allows. The pipeline model has one bank with two sets of two ways, four
 tracker entries and two write-queue entries, and leaves out stall 4, owner releases,
 P0, P4 and the broadcast engine. It reserves the broadcast credit at P1 as the plan
 did, so rule 7 of section 3.4 is covered by the testbench alone.
