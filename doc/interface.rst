@@ -294,17 +294,19 @@ Without contention, a request's first decision leaves at the following number of
 cycles after the edge at which the request was accepted (the edge at which
 ``decN_valid`` is first high with it).
 
-=========  ======  =========================  =======
-Slice row  Slices  Decision                   Latency
-=========  ======  =========================  =======
-0, 1       0 to 3  any but BCAST_INV          8
-2, 3       4 to 7  any but BCAST_INV          9
-0, 1       0 to 3  BCAST_INV of a write miss  9
-2, 3       4 to 7  BCAST_INV of a write miss  10
-=========  ======  =========================  =======
+=========  ======  ========  =======
+Slice row  Slices  Decision  Latency
+=========  ======  ========  =======
+0, 1       0 to 3  any       9
+2, 3       4 to 7  any       10
+=========  ======  ========  =======
 
-The limit is 11 cycles. A slice accepts one request per cycle and sustains 0.8
-lookups per cycle with one tag update in four lookups. The block sustains one write
+A slice's decision enters a buffer of the port's arbiter before it is chosen, and
+the BCAST_INV of a write miss enters its broadcast slot instead, so both take the
+same number of cycles. The limit is 11 cycles.
+
+A slice accepts one request per cycle and sustains 0.8 lookups per cycle with one
+tag update in four lookups. The block sustains one write
 miss per 64 cycles, set by the INV_ACK rate.
 
 8. Mesh data lanes

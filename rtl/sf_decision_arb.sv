@@ -74,12 +74,15 @@ module sf_decision_arb
     logic                        push;
     logic [2:0]                  fill;
 
-    // An empty buffer passes the incoming decision straight to the arbiter
+    // Every decision enters its buffer first. A decision passing straight
+    // from a slice to the output register crossed the spine and the round
+    // robin in one cycle, which no placement met after routing (runs 021
+    // and 022); the buffer costs one cycle of latency.
     assign empty        = (count_q == '0);
-    assign request[s]   = ~empty | in_valid[s];
-    assign candidate[s] = empty ? in_data[s] : entry_q[0];
-    assign pop          = grant[s] & ~empty;
-    assign push         = in_valid[s] & ~(grant[s] & empty);
+    assign request[s]   = ~empty;
+    assign candidate[s] = entry_q[0];
+    assign pop          = grant[s];
+    assign push         = in_valid[s];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

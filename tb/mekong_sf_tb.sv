@@ -105,6 +105,7 @@ module mekong_sf_tb;
   logic          tap_tdo_en;
   logic [3:0]    scan_out;
   logic          lc_test_disable = 1'b0;
+  logic          test_mode       = 1'b0;
 
   mekong_sf dut (
     .clk             (clk),
@@ -155,7 +156,7 @@ module mekong_sf_tb;
     .tap_tdi         (tap_tdi),
     .tap_tdo         (tap_tdo),
     .tap_tdo_en      (tap_tdo_en),
-    .test_mode       (1'b0),
+    .test_mode       (test_mode),
     .scan_en         (1'b0),
     .scan_in         (4'b0000),
     .scan_out        (scan_out),
@@ -240,6 +241,7 @@ module mekong_sf_tb;
   longint             release_cycle = -1;
   longint             first_ready_cycle = -1;
   longint             credits_since_reset = 0;
+  longint             first_credit_cycle = -1;
 
   queued_request_t    send_queue[2][$];
   bit                 txn_busy[512] = '{default: '0};
@@ -301,8 +303,8 @@ module mekong_sf_tb;
     note($sformatf("decisions %0d MEM_READ %0d SNOOP_SHARED %0d SNOOP_UNIQUE %0d BCAST_INV %0d GRANT %0d BACK_INV %0d WRITEBACK %0d NONE",
                    model.decisions[0], model.decisions[1], model.decisions[2], model.decisions[3],
                    model.decisions[4], model.decisions[5], model.decisions[6], model.decisions[7]));
-    note($sformatf("lookups checked %0d, lane cycles checked %0d, open victim choices %0d",
-                   model.lookups_checked, lane_checks, model.loose_choices));
+    note($sformatf("lookups checked %0d, lane cycles checked %0d, open victim choices %0d, BCAST_INV passes %0d",
+                   model.lookups_checked, lane_checks, model.loose_choices, model.passes));
     if (total_errors() == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -410,7 +412,7 @@ module mekong_sf_tb;
 
   // Home-side completions
   function automatic void respond(decision_word_t d);
-    if (d.handle[5:0] != 6'(NO_ENTRY)) begin
+    if (d.kind != BCAST_INV && d.handle[5:0] != 6'(NO_ENTRY)) begin
       completion_word_t done;
       done.kind   = CMP_DONE;
       done.handle = d.handle;
@@ -448,7 +450,7 @@ module mekong_sf_tb;
         fail("cmp_credit pulses during rst_n");
       end else if (rst_n) begin
         credits++;
-        credits_since_reset++;
+        if (credits_since_reset++ == 0) first_credit_cycle = cycle;
         if (credits > 8) fail("more than 8 completion credits returned");
       end
     end
@@ -520,24 +522,32 @@ module mekong_sf_tb;
   logic        axi_rst_n_next   = 1'b1;
   logic        trst_n_next      = 1'b1;
   logic        lc_next          = 1'b0;
+  logic        test_mode_next   = 1'b0;
   bit          tck_next = 0;
   bit          fault_enable_next = 0;
   bit [7:0]    fault_address_next = '0;
   bit [6:0]    fault_bit_next = '0;
   bit          fault_value_next = 0;
+  bit          second_enable_next = 0;
+  bit [6:0]    second_bit_next = '0;
+  bit          second_value_next = 0;
 
   initial begin : pin_server
     forever begin
       @(pin_request);
-      rst_n                      = rst_n_next;
-      axi_rst_n                  = axi_rst_n_next;
-      trst_n                     = trst_n_next;
-      lc_test_disable            = lc_next;
-      tck_running                = tck_next;
-      sf_fault_pkg::stuck_addr   = fault_address_next;
-      sf_fault_pkg::stuck_bit    = fault_bit_next;
-      sf_fault_pkg::stuck_value  = fault_value_next;
-      sf_fault_pkg::stuck_enable = fault_enable_next;
+      rst_n                       = rst_n_next;
+      axi_rst_n                   = axi_rst_n_next;
+      trst_n                      = trst_n_next;
+      lc_test_disable             = lc_next;
+      test_mode                   = test_mode_next;
+      tck_running                 = tck_next;
+      sf_fault_pkg::stuck_addr    = fault_address_next;
+      sf_fault_pkg::stuck_bit     = fault_bit_next;
+      sf_fault_pkg::stuck_value   = fault_value_next;
+      sf_fault_pkg::stuck_enable  = fault_enable_next;
+      sf_fault_pkg::second_bit    = second_bit_next;
+      sf_fault_pkg::second_value  = second_value_next;
+      sf_fault_pkg::second_enable = second_enable_next;
     end
   end
 
@@ -545,6 +555,7 @@ module mekong_sf_tb;
   localparam int TAP_DR    = 1;
   localparam int TAP_RESET = 2;
   localparam int TAP_IDLE  = 3;
+  localparam int TAP_EMPTY = 4;
 
   event        tap_request;
   event        tap_finished;
@@ -563,6 +574,7 @@ module mekong_sf_tb;
         TAP_IR:    tap.shift_ir(tap_ir_in, tap_ir_out);
         TAP_DR:    tap.shift_dr(tap_dr_in, tap_dr_out, tap_to_select);
         TAP_RESET: tap.reset_by_tms();
+        TAP_EMPTY: tap.capture_update(tap_to_select);
         default:   tap.idle(tap_cycles);
       endcase
       -> tap_finished;
@@ -662,17 +674,27 @@ module mekong_sf_tb;
       tap_run(TAP_RESET);
     endtask
 
+    // Capture straight to Update, with no shift
+    task automatic tap_empty_scan(input bit instruction);
+      tap_to_select = instruction;
+      tap_run(TAP_EMPTY);
+    endtask
+
     task automatic tap_idle(input int cycles);
       tap_cycles = cycles;
       tap_run(TAP_IDLE);
     endtask
 
     task automatic set_fault(input bit enable, input logic [7:0] address = '0, input logic [6:0] position = '0,
-                             input bit value = 1'b0);
+                             input bit value = 1'b0, input bit second = 1'b0, input logic [6:0] second_position = '0,
+                             input bit second_stuck = 1'b0);
       fault_enable_next  = enable;
       fault_address_next = address;
       fault_bit_next     = position;
       fault_value_next   = value;
+      second_enable_next = enable && second;
+      second_bit_next    = second_position;
+      second_value_next  = second_stuck;
       drive_pins();
     endtask
 
@@ -992,6 +1014,7 @@ module mekong_sf_tb;
       release_cycle = cycle;
       first_ready_cycle = -1;
       credits_since_reset = 0;
+      first_credit_cycle = -1;
     endtask
 
     // ==========================================================================
@@ -1266,13 +1289,13 @@ module mekong_sf_tb;
         candidate = usable[$urandom_range(usable.size() - 1)];
         owner     = model.owner_of(candidate);
         line      = candidate;
-        if (roll < 240) begin
+        if (roll < 265) begin
           core   = other_core(owner);
           opcode = OP_WRITE;
-        end else if (roll < 245) begin
+        end else if (roll < 270) begin
           core   = owner;
           opcode = OP_RELEASE;
-        end else if (roll < 250) begin
+        end else if (roll < 275) begin
           core   = other_core(owner);
           opcode = OP_READ;
         end else begin
@@ -1346,10 +1369,23 @@ module mekong_sf_tb;
       throughput_window(1'b0, 1200, two_banks, updates_two);
       note($sformatf("throughput: %0.3f lookups per cycle in slice %0d, %0.2f tag updates per lookup",
                      two_banks, HOT_SLICE, updates_two));
+      if (updates_two < 0.25) fail($sformatf("throughput traffic had %0.2f tag updates per lookup", updates_two));
+      if (two_banks < 0.8) fail($sformatf("slice %0d sustained %0.3f lookups per cycle", HOT_SLICE, two_banks));
+
+      // Pool owned again
+      foreach (pool[i]) if (model.owner_of(pool[i]) < 0) enqueue(i % 2, pool[i], $urandom_range(CORES - 1), OP_WRITE, txn);
+      drain();
+
+      // One bank
+      // Lookups and tag writes share the bank, which must then be busy in
+      // every cycle apart from the edges of the window.
       throughput_window(1'b1, 1200, one_bank, updates_one);
       note($sformatf("throughput, bank 0 only: %0.3f lookups per cycle, %0.2f tag updates per lookup",
                      one_bank, updates_one));
-      if (updates_two < 0.2 || updates_one < 0.2) fail("throughput traffic had fewer than one tag update in five lookups");
+      if (updates_one < 0.2) fail($sformatf("one-bank traffic had %0.2f tag updates per lookup", updates_one));
+      if (one_bank * (1.0 + updates_one) < 0.98) begin
+        fail($sformatf("bank 0 carried %0.3f operations per cycle under one-bank traffic", one_bank * (1.0 + updates_one)));
+      end
 
       // Read-back of every update
       probe(pool);
@@ -1387,12 +1423,12 @@ module mekong_sf_tb;
       for (int s = 0; s < SLICES; s++) begin
         logic [45:0] line   = line_in(s, $urandom_range(511));
         logic [45:0] second = line_in(s, $urandom_range(511));
-        int          base   = s < 4 ? 8 : 9;
+        int          base   = s < 4 ? 9 : 10;
         int          port   = s % 2;
         int          first  = $urandom_range(CORES - 1);
         int          next   = other_core(first);
         measure(port, line, first, OP_READ, MEM_READ, base);
-        measure(1 - port, line, first, OP_WRITE, BCAST_INV, base + 1);
+        measure(1 - port, line, first, OP_WRITE, BCAST_INV, base);
         measure(port, line, first, OP_READ, NONE, base);
         measure(1 - port, line, next, OP_WRITE, SNOOP_UNIQUE, base);
         measure(port, line, first, OP_READ, SNOOP_SHARED, base);
@@ -1427,6 +1463,7 @@ module mekong_sf_tb;
       logic [45:0] blocked_line = '0;
       logic [45:0] release_line = '0;
       longint      start_cycle = 0;
+      int          blocked[$];
 
       // No BIST from power-up
       repeat (300) @(posedge clk);
@@ -1438,6 +1475,27 @@ module mekong_sf_tb;
       // IDCODE and BYPASS
       tap_idle(1);
       check_idcode("IDCODE after trst_n");
+
+      // Pause states
+      // A pause in mid-scan and one at the end leave both scans unchanged.
+      tap.pause_at = 20;
+      check_idcode("IDCODE with a pause after 20 bits");
+      tap.pause_at = 48;
+      check_idcode("IDCODE with a pause at the end of the scan");
+      tap.pause_at = 3;
+      load_ir(IR_IDCODE);
+      tap.pause_at = 6;
+      load_ir(IR_IDCODE);
+      tap.pause_at = -1;
+      check_idcode("IDCODE loaded through the IR pause states");
+
+      // Scans without a shift
+      // An empty IR scan updates the IR with its captured 000001 (IDCODE).
+      load_ir(IR_BYPASS);
+      tap_empty_scan(1'b0);
+      check_bypass("BYPASS after an empty DR scan");
+      tap_empty_scan(1'b1);
+      check_idcode("IDCODE after an empty IR scan");
       load_ir(IR_BYPASS);
       check_bypass("BYPASS");
       load_ir(6'h15);
@@ -1464,12 +1522,23 @@ module mekong_sf_tb;
         if (captured_csr[s][1:0] != 2'b00) fail($sformatf("slice %0d START/DONE captured %b before the run", s, captured_csr[s][1:0]));
       end
 
-      // Request during the run
-      // A slice cannot finish before 2,560 March cycles and the 256-cycle sweep.
+      // Requests during the run
+      // Port 0 buffers two requests for slices in BIST and must then refuse a
+      // third. None may be decided before 2,560 March cycles and the sweep.
       repeat (200) @(posedge clk);
       bist_status(8'hFF, "STATUS during BIST");
+      blocked.delete();
       blocked_line = line_in(2, 17);
       enqueue(0, blocked_line, 5, OP_READ, txn);
+      blocked.push_back(txn);
+      enqueue(0, line_in(5, 18), 6, OP_READ, txn);
+      blocked.push_back(txn);
+      enqueue(0, line_in(1, 19), 7, OP_READ, txn);
+      blocked.push_back(txn);
+      wait_accepted(0, blocked[0], 20);
+      wait_accepted(0, blocked[1], 20);
+      repeat (40) @(posedge clk);
+      if (accepted_at[blocked[2]] >= 0) fail("port 0 accepted a third request while two waited for slices in BIST");
 
       previous_capture = 0;
       done = 1'b0;
@@ -1480,8 +1549,11 @@ module mekong_sf_tb;
         previous_capture = tap.capture_time;
       end
       done_time = tap.capture_time;
-      if (accepted_at[txn] >= 0 && accepted_at[txn] - start_cycle < 2816 - 40) begin
-        fail($sformatf("a request was accepted %0d cycles after START by a slice in BIST", accepted_at[txn] - start_cycle));
+      foreach (blocked[i]) begin
+        if (decided(0, blocked[i]) && first_at[blocked[i]] - start_cycle < 2816 - 40) begin
+          fail($sformatf("a request for a slice in BIST was decided %0d cycles after START, before its run and sweep",
+                         first_at[blocked[i]] - start_cycle));
+        end
       end
       if (!done) fail("DONE of slice 7 never rose");
       network_scan(all_ones, all_ones, all_zeros, "reading PASS");
@@ -1502,7 +1574,7 @@ module mekong_sf_tb;
       foreach (captured_csr[s]) begin
         if (captured_csr[s][1:0] != 2'b00) fail($sformatf("slice %0d DONE or START still set after START was cleared", s));
       end
-      wait_first(0, txn);
+      foreach (blocked[i]) wait_first(0, blocked[i]);
       drain();
       bist_status(8'h00, "STATUS after BIST");
       for (int s = 0; s < SLICES; s++) model.bist_done(s);
@@ -1517,7 +1589,19 @@ module mekong_sf_tb;
       load_ir(IR_MBIST_ACCESS);
       network_scan(all_zeros, all_ones, all_zeros, "opening SIB1 again");
       network_scan(all_ones, all_ones, all_zeros, "second START");
-      repeat (1500) @(posedge clk);
+      // Ports independent while slice 3 drains
+      // Port 1 holds a request for slice 3 and one for slice 5 behind it, and
+      // port 0 sends one for slice 5, which must not wait for slice 3.
+      repeat (200) @(posedge clk);
+      blocked.delete();
+      enqueue(1, line_in(3, 41), 11, OP_READ, txn);
+      blocked.push_back(txn);
+      enqueue(1, line_in(5, 42), 12, OP_READ, txn);
+      blocked.push_back(txn);
+      enqueue(0, line_in(5, 43), 13, OP_READ, txn);
+      blocked.push_back(txn);
+      repeat (1300) @(posedge clk);
+      if (decided(1, blocked[0])) fail("a request for slice 3 was decided while the slice drained for BIST");
       release_dones();
       done = 1'b0;
       polls = 0;
@@ -1529,6 +1613,15 @@ module mekong_sf_tb;
       end
       set_fault(1'b0);
       if (!done) fail("DONE did not rise on every slice in the failing run");
+      wait_first(1, blocked[0]);
+      wait_first(1, blocked[1]);
+      wait_first(0, blocked[2]);
+      if (first_at[256 + blocked[1]] < first_at[256 + blocked[0]] - 8) begin
+        fail("a request on port 1 passed the earlier one that waited for slice 3 in BIST");
+      end
+      if (first_at[blocked[2]] >= first_at[256 + blocked[0]]) begin
+        fail("a request on port 0 for slice 5 waited for slice 3 to finish BIST on port 1");
+      end
       foreach (captured_csr[s]) begin
         if (captured_csr[s][9:2] !== 8'h00) fail($sformatf("slice %0d PASS reads %b with a stuck bit in every macro", s, captured_csr[s][9:2]));
       end
@@ -1584,6 +1677,9 @@ module mekong_sf_tb;
 
     task automatic test_resets();
       logic [45:0] owned[$];
+      logic [45:0] stale_line = '0;
+      logic [8:0]  stale_handle = '0;
+      longint      release_delay[2] = '{default: 0};
       logic [31:0] data = '0;
       logic [1:0]  response = '0;
       bit          completed = 0;
@@ -1621,18 +1717,43 @@ module mekong_sf_tb;
       drain();
       probe(owned);
 
-      // Completion at the first credit
+      // Completion owed from before rst_n, sent at the first credit
+      // Counterexample "Completion from before a reset of the block clock"
+      stale_line = line_in(0, 3);
+      own_line(stale_line, 2);
+      hold_line[64'(stale_line)] = 1'b1;
+      single(0, stale_line, 1, OP_READ, txn);
+      stale_handle = seen[txn * 8 + int'(SNOOP_SHARED)].handle;
+      hold_line.delete();
       run_traffic(300);
       @(posedge clk);
       assert_rst_n();
       repeat (5) @(posedge clk);
       release_rst_n();
       while (credits == 0) @(posedge clk);
-      send_completion(CMP_DONE, {3'd0, 6'd0}, 0);
+      send_completion(CMP_DONE, stale_handle, 0);
       wait_block_ready();
       check_reset_release();
       drain();
       csr_expect(REG_PROTO_ERR, 32'd1, 32'hFFFF_FFFF, "PROTO_ERR after a DONE at the first credit");
+
+      // rst_n with test_mode high
+      // The reset synchronizers are bypassed, so the credits return sooner
+      // than after the same reset in functional mode.
+      for (int bypass = 0; bypass < 2; bypass++) begin
+        test_mode_next = 1'(bypass);
+        drive_pins();
+        assert_rst_n();
+        repeat (5) @(posedge clk);
+        release_rst_n();
+        wait_block_ready();
+        check_reset_release();
+        release_delay[bypass] = first_credit_cycle - release_cycle;
+      end
+      test_mode_next = 1'b0;
+      drive_pins();
+      note($sformatf("first credit %0d cycles after rst_n, %0d with test_mode high", release_delay[0], release_delay[1]));
+      if (release_delay[1] >= release_delay[0]) fail("test_mode high did not bypass the rst_n synchronizer");
 
       // axi_rst_n and CTRL
       csr_write(REG_CTRL, 32'h0);
@@ -1799,6 +1920,16 @@ module mekong_sf_tb;
       drain();
       csr_expect(REG_STATUS, 32'h0, 32'h00FF_0000, "BCAST_BUSY after the GRANT");
       check_counters();
+
+      // Protocol error burst
+      // Reserved opcodes and DONEs for free entries reach slice 4 in the same
+      // cycles, and every one of them must be counted.
+      for (int i = 0; i < 24; i++) begin
+        enqueue(i % 2, line_in(4, 7 + i), 1, 4'(3 + i % 13), txn);
+        send_completion(CMP_DONE, {3'd4, 6'(i % 16)}, 0, 7 + i / 2);
+      end
+      drain();
+      check_counters();
       csr_write(REG_PROTO_ERR, 32'h0000_0100);
       model.proto_lo = 0;
       model.proto_hi = 0;
@@ -1837,7 +1968,7 @@ module mekong_sf_tb;
       end
       csr_read(REG_ERR_STATUS, data);
       error_set = int'(data[18:10]);
-      if (data[0] !== 1'b1 || data[1] !== 1'b0 || data[6:4] != 3'd1 || error_set % 256 != 8'h21) begin
+      if (data[2:0] !== 3'b101 || data[6:4] != 3'd1 || error_set % 256 != 8'h21) begin
         fail($sformatf("ERR_STATUS reads %h after correctable errors in set 21 of slice 1", data));
       end
       note($sformatf("ERR_STATUS %h after the stuck bit", data));
@@ -1849,6 +1980,49 @@ module mekong_sf_tb;
       check_counters();
       probe(lines);
       check_counters();
+
+      // Double-bit error
+      // Owner 63 sets owner[5] and owner[4] (bits 42 and 41) of the way, and
+      // the swept ways of the set are zero, so only this way sees stuck-at-0
+      // bits. A single stuck bit first finds which half of the word holds it.
+      begin
+        logic [45:0] lost = line_in(6, 455);
+        int          half = 1;
+        int          way = -1;
+        own_line(lost, 63);
+        set_fault(1'b1, 8'hC7, 7'd42, 1'b0);
+        single(0, lost, 63, OP_READ, txn);
+        drain();
+        csr_read(REG_ERR_STATUS, data);
+        if (data[0] === 1'b1) begin
+          half = 0;
+          way  = int'(data[22:20]);
+          model.count(6, ECC_CORRECTED, 1, 1);
+          if (data[1] !== 1'b0 || data[6:4] != 3'd6 || data[18:10] != 9'd455 || way % 2 != 0) begin
+            fail($sformatf("ERR_STATUS reads %h after a correctable error in set 455 of slice 6", data));
+          end
+          csr_write(REG_ERR_STATUS, 32'h1);
+        end
+        set_fault(1'b1, 8'hC7, 7'(42 + 64 * half), 1'b0, 1'b1, 7'(41 + 64 * half), 1'b0);
+        model.lose_line(lost, cycle);
+        single(1, lost, 5, OP_READ, txn);
+        drain();
+        set_fault(1'b0);
+        model.count(6, ECC_UNCORRECTABLE, 1, 1);
+        csr_read(REG_ERR_STATUS, data);
+        note($sformatf("ERR_STATUS %h after a double-bit error", data));
+        if (data[2:0] !== 3'b011 || data[6:4] != 3'd6 || data[18:10] != 9'd455 || int'(data[22:20]) % 2 != half ||
+            (way >= 0 && int'(data[22:20]) != way)) begin
+          fail($sformatf("ERR_STATUS reads %h after a double-bit error in set 455 of slice 6", data));
+        end
+        csr_write(REG_ERR_STATUS, 32'h1);
+
+        // The cleared way stays invalid
+        single(0, lost, 63, OP_WRITE, txn);
+        drain();
+        check_counters();
+        csr_expect(REG_ERR_STATUS, 32'h0, 32'hFFFF_FFFF, "ERR_STATUS after the cleared way was written");
+      end
     endtask
 
     // ==========================================================================
@@ -1873,54 +2047,8 @@ module mekong_sf_tb;
       done_delay_max = 4;
       ack_delay_max  = 1;
 
-      // Tracker fill behind one transfer
-      lock = line_in(TRACKER_SLICE, 77);
-      hold_line[64'(lock)] = 1'b1;
-      enqueue(0, lock, 1, OP_WRITE, txn);
-      wait_decision(0, txn, GRANT, grant);
-      for (int i = 0; i < model.tracker_entries + 6; i++) begin
-        enqueue(0, lock, 2 + i, i % 3 == 0 ? OP_READ : OP_WRITE, txn);
-        txns.push_back(txn);
-      end
-      repeat (100) @(posedge clk);
-      for (int i = 0; i < 16; i++) begin
-        logic [45:0] line = line_in((TRACKER_SLICE + 1 + i % 7) % SLICES, $urandom_range(511));
-        enqueue(1, line, 1, OP_READ, txn);
-        ports.push_back(txn);
-        others.push_back(line);
-      end
-      repeat (300) @(posedge clk);
-      foreach (txns[i]) if (decided(0, txns[i])) fail("a request to a line with an open transfer was decided");
-      foreach (ports[i]) if (!decided(1, ports[i])) fail("port 1 stalled while the tracker of another slice was full");
-      hold_line.delete();
-      release_dones();
-      drain();
-
-      // DONE timed against a same-line request
-      lock = line_in(TRACKER_SLICE, 150);
-      own_line(lock, 1);
-      owner = 1;
-      hold_line[64'(lock)] = 1'b1;
-      next_owner = other_core(owner);
-      enqueue(0, lock, next_owner, OP_WRITE, txn);
-      wait_decision(0, txn, SNOOP_UNIQUE, d);
-      owner = next_owner;
-      open_handle = d.handle;
-      for (int offset = -10; offset <= 14; offset++) begin
-        int port = (offset + 10) % 2;
-        next_owner = other_core(owner);
-        enqueue(port, lock, next_owner, OP_WRITE, txn, 12);
-        repeat (12 + offset) @(posedge clk);
-        if (!send_held_done(open_handle)) fail("held DONE missing");
-        wait_decision(port, txn, SNOOP_UNIQUE, d, 400);
-        owner = next_owner;
-        open_handle = d.handle;
-      end
-      hold_line.delete();
-      release_dones();
-      drain();
-
-      // Freed entry reused for another line
+      // Case (a), freed entry reused for another line
+      // Counterexample "Held request linked to an entry reused by another line"
       begin
         logic [45:0] first  = line_in(TRACKER_SLICE, 160);
         logic [45:0] second = line_in(TRACKER_SLICE, 170);
@@ -1960,7 +2088,55 @@ module mekong_sf_tb;
         note($sformatf("entry reuse for another line seen in %0d of 17 timings", reused));
       end
 
-      // Full set under transfers
+      // Case (b), tracker filled behind one transfer
+      lock = line_in(TRACKER_SLICE, 77);
+      hold_line[64'(lock)] = 1'b1;
+      enqueue(0, lock, 1, OP_WRITE, txn);
+      wait_decision(0, txn, GRANT, grant);
+      for (int i = 0; i < model.tracker_entries + 6; i++) begin
+        enqueue(0, lock, 2 + i, i % 3 == 0 ? OP_READ : OP_WRITE, txn);
+        txns.push_back(txn);
+      end
+      repeat (100) @(posedge clk);
+      for (int i = 0; i < 16; i++) begin
+        logic [45:0] line = line_in((TRACKER_SLICE + 1 + i % 7) % SLICES, $urandom_range(511));
+        enqueue(1, line, 1, OP_READ, txn);
+        ports.push_back(txn);
+        others.push_back(line);
+      end
+      repeat (300) @(posedge clk);
+      foreach (txns[i]) if (decided(0, txns[i])) fail("a request to a line with an open transfer was decided");
+      foreach (ports[i]) if (!decided(1, ports[i])) fail("port 1 stalled while the tracker of another slice was full");
+      hold_line.delete();
+      release_dones();
+      drain();
+
+      // Case (c), DONE timed against a same-line request
+      // Counterexample "Completion in the cycle that links a held request"
+      lock = line_in(TRACKER_SLICE, 150);
+      own_line(lock, 1);
+      owner = 1;
+      hold_line[64'(lock)] = 1'b1;
+      next_owner = other_core(owner);
+      enqueue(0, lock, next_owner, OP_WRITE, txn);
+      wait_decision(0, txn, SNOOP_UNIQUE, d);
+      owner = next_owner;
+      open_handle = d.handle;
+      for (int offset = -10; offset <= 14; offset++) begin
+        int port = (offset + 10) % 2;
+        next_owner = other_core(owner);
+        enqueue(port, lock, next_owner, OP_WRITE, txn, 12);
+        repeat (12 + offset) @(posedge clk);
+        if (!send_held_done(open_handle)) fail("held DONE missing");
+        wait_decision(port, txn, SNOOP_UNIQUE, d, 400);
+        owner = next_owner;
+        open_handle = d.handle;
+      end
+      hold_line.delete();
+      release_dones();
+      drain();
+
+      // Case (d), full set under transfers
       begin
         logic [45:0] set_lines[$];
         logic [45:0] waiting_line = line_in(TRACKER_SLICE, 211);
@@ -1988,7 +2164,7 @@ module mekong_sf_tb;
         drain();
       end
 
-      // Waiters with every slot busy
+      // Case (e), waiters with every slot busy
       begin
         logic [45:0] slot_lines[$];
         hold_all_acks = 1'b1;
@@ -2015,9 +2191,99 @@ module mekong_sf_tb;
         probe(slot_lines);
       end
 
+      // Case (f), woken request keeps its way
+      // Counterexample "Woken request whose line is evicted before it replays"
+      // Seven ways of the set stay busy. The target line's transfer holds a
+      // read of it, and its DONE is timed against a write miss to the set,
+      // which must not evict the target before that read has been decided.
+      begin
+        logic [45:0] set_lines[$];
+        logic [45:0] target = '0;
+        logic [8:0]  target_handle = '0;
+        int          read_txn = 0;
+        int          write_txn = 0;
+        for (int i = 0; i < WAYS; i++) begin
+          set_lines.push_back(line_in(TRACKER_SLICE, 230));
+          own_line(set_lines[i], 40 + i, i % 2);
+        end
+        for (int i = 1; i < WAYS; i++) begin
+          hold_line[64'(set_lines[i])] = 1'b1;
+          single(i % 2, set_lines[i], 50 + i, OP_WRITE, txn);
+        end
+        target = set_lines[0];
+        for (int offset = -6; offset <= 8; offset++) begin
+          logic [45:0] newcomer = line_in(TRACKER_SLICE, 230);
+          int          next_owner = other_core(model.owner_of(target));
+          hold_line[64'(target)] = 1'b1;
+          single(0, target, next_owner, OP_WRITE, txn);
+          target_handle = seen[txn * 8 + int'(SNOOP_UNIQUE)].handle;
+          enqueue(0, target, next_owner, OP_READ, read_txn);
+          wait_accepted(0, read_txn);
+          repeat (20) @(posedge clk);
+          if (decided(0, read_txn)) fail("a read was decided while its line's transfer was open");
+          enqueue(0, newcomer, 61, OP_WRITE, write_txn, 12);
+          repeat (12 + offset) @(posedge clk);
+          hold_line.delete(64'(target));
+          void'(send_held_done(target_handle));
+          wait_first(0, read_txn, 400);
+          wait_decision(0, write_txn, BACK_INV, d, 400);
+          if (d.line != target) fail("the write miss evicted a way other than the only idle one");
+          if (seen_cycle[write_txn * 8 + int'(BACK_INV)] <= first_at[read_txn]) begin
+            fail("a line was evicted before the read woken by its completion was decided");
+          end
+          wait_decision(0, write_txn, GRANT, d, 600);
+          repeat (30) @(posedge clk);
+          target = newcomer;
+        end
+        hold_line.delete();
+        release_dones();
+        drain();
+      end
+
+      // Case (g), write misses to full sets with two entries free
+      // Each write miss to a full set needs two entries, so three of them in
+      // consecutive cycles must wait for entries instead of overfilling.
+      begin
+        logic [45:0] holders[$];
+        logic [45:0] crowded[$];
+        int          misses[$];
+        int          free_entries = 2;
+        for (int i = 0; i < model.tracker_entries - free_entries; i++) begin
+          holders.push_back(line_in(TRACKER_SLICE, 260 + i));
+          enqueue(i % 2, holders[i], 30, OP_WRITE, txn);
+        end
+        for (int k = 0; k < 3; k++) begin
+          for (int i = 0; i < WAYS; i++) begin
+            crowded.push_back(line_in(TRACKER_SLICE, 300 + k));
+            enqueue(i % 2, crowded[$], 20 + i, OP_WRITE, txn);
+          end
+        end
+        drain(30000);
+        foreach (holders[i]) begin
+          hold_line[64'(holders[i])] = 1'b1;
+          single(i % 2, holders[i], 31, OP_READ, txn);
+        end
+        for (int k = 0; k < 3; k++) begin
+          enqueue(k % 2, line_in(TRACKER_SLICE, 300 + k), 40 + k, OP_WRITE, txn);
+          misses.push_back(txn);
+        end
+        repeat (200) @(posedge clk);
+        for (int k = 0; k < 3; k++) wait_first(k % 2, misses[k], 3000);
+        hold_line.delete();
+        release_dones();
+        drain(30000);
+        probe(crowded);
+      end
+
       // DONE for a free entry
       send_completion(CMP_DONE, {3'(TRACKER_SLICE), 6'd7}, 0);
       drain();
+
+      // Every entry that PARAM counts has been used
+      if (model.highest_entry[TRACKER_SLICE] != model.tracker_entries - 1) begin
+        fail($sformatf("PARAM gives %0d tracker entries, but the highest entry used in slice %0d is %0d",
+                       model.tracker_entries, TRACKER_SLICE, model.highest_entry[TRACKER_SLICE]));
+      end
       check_counters();
       probe(others);
       check_counters();
@@ -2109,8 +2375,12 @@ module mekong_sf_tb;
       int             write_txn = 0;
       decision_word_t d;
       longint         done_cycle = 0;
+      int             other_txn = 0;
+      logic [31:0]    errors_before = '0;
+      logic [31:0]    errors_after = '0;
 
       // Read held behind a stalled WRITEBACK
+      // Counterexample "Owner release without a tracker entry"
       line = line_in(1, 12);
       own_line(line, 4);
       ready_low_until[0] = cycle + 200;
@@ -2133,16 +2403,20 @@ module mekong_sf_tb;
       drain();
 
       // Read miss, then write miss
+      // Counterexample "Read fill kept after an invalidate"
+      // The BCAST_INV may pass the MEM_READ, which must still be a miss. The
+      // reader's copy is the home side's concern, and its next read snoops
+      // the new owner.
       for (int stall = 0; stall < 2; stall++) begin
         line = line_in(6, 30 + stall);
         if (stall != 0) ready_low_until[0] = cycle + 40;
         enqueue(0, line, 3, OP_READ, read_txn);
         enqueue(0, line, 7, OP_WRITE, write_txn);
         wait_decision(0, write_txn, BCAST_INV, d, 600);
-        if (!has_decision(0, read_txn, MEM_READ)) fail("the read miss did not leave ahead of the write miss's BCAST_INV");
-        else if (seen_cycle[read_txn * 8 + int'(MEM_READ)] >= seen_cycle[write_txn * 8 + int'(BCAST_INV)]) begin
-          fail("the BCAST_INV passed the earlier MEM_READ of its line on port 0");
-        end
+        wait_decision(0, read_txn, MEM_READ, d, 600);
+        drain();
+        single(1, line, 3, OP_READ, txn);
+        if (!has_decision(1, txn, SNOOP_SHARED)) fail("the reader's next read did not snoop the new owner");
         drain();
       end
 
@@ -2161,11 +2435,51 @@ module mekong_sf_tb;
       repeat (20) @(posedge clk);
       void'(send_held_done(handle));
       wait_decision(0, write_txn, BCAST_INV, d, 800);
-      if (!has_decision(0, read_txn, MEM_READ)) fail("the held read miss did not leave ahead of the write miss's BCAST_INV");
-      else if (seen_cycle[read_txn * 8 + int'(MEM_READ)] >= seen_cycle[write_txn * 8 + int'(BCAST_INV)]) begin
-        fail("a BCAST_INV passed the MEM_READ of its line on port 0 after both left the tracker");
+      wait_decision(0, read_txn, MEM_READ, d, 800);
+      drain();
+
+      // Reads on both sides of a write miss
+      // Counterexample "Invalidate answer held until the fill"
+      // Every acknowledgment is sent at once, so the write completes first
+      // and the later read replays behind it.
+      line = line_in(7, 63);
+      enqueue(0, line, 1, OP_READ, read_txn);
+      enqueue(0, line, 2, OP_WRITE, write_txn);
+      enqueue(0, line, 0, OP_READ, txn);
+      enqueue(1, line, 4, OP_READ, other_txn, 3);
+      wait_decision(0, write_txn, GRANT, d, 800);
+      wait_decision(0, read_txn, MEM_READ, d, 800);
+      wait_first(0, txn, 800);
+      wait_first(1, other_txn, 800);
+      if (first_at[txn] <= seen_cycle[write_txn * 8 + int'(GRANT)]) begin
+        fail("a read behind a write miss was decided before the GRANT");
       end
       drain();
+
+      // Duplicate acknowledgment in one use of a slot
+      // Counterexample "Duplicate invalidate acknowledgment counted"
+      line = line_in(2, 61);
+      csr_read(REG_PROTO_ERR, errors_before);
+      hold_all_acks = 1'b1;
+      enqueue(0, line, 1, OP_READ, read_txn);
+      enqueue(0, line, 2, OP_WRITE, write_txn);
+      wait_decision(0, write_txn, BCAST_INV, d, 600);
+      held_acks.delete();
+      handle = d.handle;
+      for (int c = 0; c < CORES; c++) begin
+        if (c != 2) send_completion(CMP_INV_ACK, handle, c);
+        if (c == 1) send_completion(CMP_INV_ACK, handle, c);
+      end
+      repeat (120) @(posedge clk);
+      if (has_decision(0, write_txn, GRANT)) fail("a GRANT left with one acknowledgment counted twice and one missing");
+      send_completion(CMP_INV_ACK, handle, 2);
+      wait_decision(0, write_txn, GRANT, d, 300);
+      hold_all_acks = 1'b0;
+      drain();
+      csr_read(REG_PROTO_ERR, errors_after);
+      if (errors_after != errors_before + 1) begin
+        fail($sformatf("PROTO_ERR rose from %0d to %0d for one duplicate acknowledgment", errors_before, errors_after));
+      end
 
       // Same line on both ports in one cycle
       for (int round = 0; round < 3; round++) begin
@@ -2179,6 +2493,51 @@ module mekong_sf_tb;
         same_cycle(line, model.owner_of(line), OP_RELEASE, model.owner_of(line), OP_WRITE);
       end
       drain();
+
+      // Duplicate acknowledgment reaching a reused slot
+      // Counterexample "Duplicate acknowledgment reaching a reused broadcast slot"
+      // The GRANT of the first use waits at a stalled dec0, and the next write
+      // miss of the slice must not take the slot before it has left. The
+      // duplicate of the first use's last answer then arrives in the second
+      // use and is dropped by its use bit, as is an answer to the idle slot.
+      begin
+        logic [45:0] first  = line_in(3, 62);
+        logic [45:0] second = line_in(3, 62);
+        logic [8:0]  first_handle = '0;
+        csr_read(REG_PROTO_ERR, errors_before);
+        hold_all_acks = 1'b1;
+        enqueue(0, first, 1, OP_WRITE, write_txn);
+        wait_decision(0, write_txn, BCAST_INV, d, 600);
+        held_acks.delete();
+        first_handle = d.handle;
+        ready_low_until[0] = cycle + 160;
+        for (int c = 0; c < CORES; c++) if (c != 1) send_completion(CMP_INV_ACK, first_handle, c);
+        send_completion(CMP_INV_ACK, first_handle, 1);
+        enqueue(1, second, 1, OP_WRITE, other_txn);
+        wait_decision(0, write_txn, GRANT, d, 400);
+        wait_decision(1, other_txn, BCAST_INV, d, 400);
+        held_acks.delete();
+        handle = d.handle;
+        if (seen_cycle[(256 + other_txn) * 8 + int'(BCAST_INV)] <= seen_cycle[write_txn * 8 + int'(GRANT)]) begin
+          fail("a broadcast slot was reused before its GRANT had left the decision port");
+        end
+        if (handle[0] == first_handle[0]) fail("the use bit of a broadcast slot did not toggle");
+        send_completion(CMP_INV_ACK, first_handle, 1);
+        for (int c = 0; c < CORES; c++) if (c != 1) send_completion(CMP_INV_ACK, handle, c);
+        repeat (120) @(posedge clk);
+        if (has_decision(1, other_txn, GRANT)) fail("a GRANT left before the requester answered the reused slot");
+        send_completion(CMP_INV_ACK, handle, 1);
+        wait_decision(1, other_txn, GRANT, d, 300);
+        hold_all_acks = 1'b0;
+        drain();
+        send_completion(CMP_INV_ACK, handle, 5);
+        drain();
+        csr_read(REG_PROTO_ERR, errors_after);
+        if (errors_after != errors_before + 2) begin
+          fail($sformatf("PROTO_ERR rose from %0d to %0d for an old and an idle-slot acknowledgment", errors_before,
+                         errors_after));
+        end
+      end
       check_counters();
     endtask
 
