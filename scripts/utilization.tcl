@@ -53,18 +53,18 @@ run_check utilization {
   set top [utilization $::env(TOP_DEF)]
   foreach level { slice top } {
     set figures [set $level]
-    puts [format "  %-6s cells %9.0f um2  macros %9.0f um2  core %9.0f um2  utilization %5.1f%%  cells over free core %5.1f%%  unplaced %d" \
+    puts [format "  %-6s cells %9.0f um2  macros %9.0f um2  core %9.0f um2  utilization %5.1f%%  outside the macros %5.1f%%  unplaced %d" \
       $level [dict get $figures cells] [dict get $figures macros] [dict get $figures core] \
       [dict get $figures pct] [dict get $figures free_pct] [dict get $figures unplaced]]
   }
 
-  # The top has no utilization target: its core is the slices' outline
-  # and the spine, so its figure is reported with the spine's cell density.
+  # The top has no utilization target, since its core is the slices and
+  # the spine, so its figure comes with the density of its own cells.
   set slice_pct [dict get $slice pct]
   set passed [expr { abs($slice_pct - $slice_target_pct) <= $slice_band_pct
     && [dict get $slice unplaced] == 0 && [dict get $top unplaced] == 0 }]
-  verdict utilization $passed [format "slice %.1f%% (target %.0f%% +- %.0f), top %.1f%% with the spine at %.1f%%\
-    (no target), unplaced %d and %d (%s, %s)" $slice_pct $slice_target_pct $slice_band_pct \
+  verdict utilization $passed [format "slice %.1f%% (target %.0f%% +- %.0f), top %.1f%% with its cells over %.1f%%\
+    of the area outside the slices (no target), unplaced %d and %d (%s, %s)" $slice_pct $slice_target_pct $slice_band_pct \
     [dict get $top pct] [dict get $top free_pct] [dict get $slice unplaced] [dict get $top unplaced] \
     [file tail $::env(SLICE_DEF)] [file tail $::env(TOP_DEF)]]
 }
