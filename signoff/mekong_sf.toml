@@ -5,6 +5,10 @@
 include = "signoff/mekong_sf.limits.toml"
 design  = "designs/mekong_sf.json"
 
+# A whole run traces every port bit alone through each mode's constraints,
+# which takes the timing audits past the default time-out at this size.
+patience = 4
+
 [files]
 synth = "build/synth/mekong_sf/synth.v"
 def   = "build/flow/mekong_sf/results/asap7/mekong_sf/base/6_final.def"
@@ -96,3 +100,15 @@ reason = "lifecycle strap entering tck through the two-flop synchronizer u_tap.u
 scheme = "other"
 from   = ["trst_n"]
 reason = "the test reset asserts and releases with tck stopped, as IEEE 1149.1 allows"
+
+# ============================================================================
+# Scan lockup latches
+# ============================================================================
+
+# Each chain ends in a lockup latch before its scan output, and the top's
+# chains have one wherever they change clock, so that the next stage on
+# another clock tree samples stable data.
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lockup latches at the ends of chains and at clock changes"

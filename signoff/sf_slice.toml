@@ -5,6 +5,10 @@
 include = "signoff/sf_slice.limits.toml"
 design  = "designs/sf_slice.json"
 
+# A whole run traces every port bit alone through each mode's constraints,
+# which takes the timing audits past the default time-out at this size.
+patience = 4
+
 [files]
 synth = "build/synth/sf_slice/synth.v"
 def   = "build/flow/sf_slice/results/asap7/sf_slice/base/6_final.def"
@@ -98,3 +102,15 @@ reason = "PASS and FAIL hold still while DONE is set, the only time the segment'
 scheme = "other"
 from   = ["trst_n"]
 reason = "the test reset asserts and releases with tck stopped, as IEEE 1149.1 allows"
+
+# ============================================================================
+# Scan lockup latches
+# ============================================================================
+
+# Each chain ends in a lockup latch before its scan output, and the top's
+# chains have one wherever they change clock, so that the next stage on
+# another clock tree samples stable data.
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lockup latches at the ends of chains and at clock changes"
