@@ -28,8 +28,9 @@ all: slice-finish slice-views top-finish
 # ============================================================================
 
 # Bench, mutants and the rules of the configuration at both levels, the
-# slice through placement with its floorplan check, equivalence of the
-# placed netlist, and the early checks of both levels.
+# slice through placement with its floorplan check, equivalence of the RTL
+# with the synthesized netlist and of that with the placed one, and the
+# early checks of both levels.
 ci: ci-bench ci-flow ci-early
 
 ci-bench:
@@ -41,7 +42,7 @@ ci-bench:
 ci-flow:
 	$(MAKE) slice-place
 	$(MAKE) slice-report slice-check
-	$(MAKE) eq-slice-scan
+	$(MAKE) eq-slice eq-slice-scan
 
 ci-early: ci-flow synth-top
 	$(SIGNOFF) run signoff/sf_slice.toml --early $(SLICE_RESULTS)/3_place.def \
