@@ -232,6 +232,7 @@ package sf_ref_model;
     longint last_ack = 0;
     bit     granted = 0;
     bit     use_bit = 0;
+    bit     use_known = 0;
   endclass
 
   // ==========================================================================
@@ -819,8 +820,10 @@ package sf_ref_model;
 
     function bit start_broadcast(sf_request r, decision_word_t d, longint cycle);
       sf_slot slot = slots[r.slice];
-      // The slot's use bit toggles with each use and stands in handle bit 0
-      if (!check_fields(d, r.word.line, int'(r.word.core), BCAST_INV, r, r.slice, NO_ENTRY - 1 + int'(!slot.use_bit),
+      // handle[5:0] is {5'b11111, u}, and u toggles with every use of the
+      // slot. Its value at the first use after reset is not specified.
+      bit     use_bit = slot.use_known ? !slot.use_bit : d.handle[0];
+      if (!check_fields(d, r.word.line, int'(r.word.core), BCAST_INV, r, r.slice, NO_ENTRY - 1 + int'(use_bit),
                         "broadcast")) return 1'b0;
       if (slot.active && slot.acks < CORES) begin
         fail($sformatf("BCAST_INV for %s reuses slot %0d, which has only %0d acknowledgments",
@@ -832,7 +835,8 @@ package sf_ref_model;
         return 1'b0;
       end
       slot.active     = 1'b1;
-      slot.use_bit    = !slot.use_bit;
+      slot.use_bit    = use_bit;
+      slot.use_known  = 1'b1;
       slot.request_id = r.id;
       slot.acks       = 0;
       slot.granted    = 1'b0;
@@ -905,8 +909,6 @@ package sf_ref_model;
           sf_slot slot = slots[slice];
           if (!slot.active || c.handle[0] != slot.use_bit) begin
             proto_lo++;
-            proto_hi++;
-          end else if (!slot.active) begin
             proto_hi++;
           end else if (slot.acked[c.core]) begin
             proto_lo++;

@@ -104,6 +104,16 @@ module sf_tap_master (
   // Instruction and data scans, from and back to Run-Test/Idle
   // ==========================================================================
 
+  // Scans pass through the Pause state after pause_at bits when pause_at is
+  // not negative, and leave through Exit2 to Update when it equals the length.
+  int pause_at = -1;
+  int pause_cycles = 3;
+
+  task automatic pause();
+    repeat (pause_cycles) clock(1'b0);
+    clock(1'b1);
+  endtask
+
   task automatic shift_ir(input logic [5:0] instruction, output logic [5:0] captured);
     bit data_out = 0;
     if (state == TEST_LOGIC_RESET) clock(1'b0);
@@ -112,9 +122,24 @@ module sf_tap_master (
     clock(1'b0);
     clock(1'b0);
     for (int i = 0; i < 6; i++) begin
-      step(i == 5, instruction[i], data_out);
+      step(i == 5 || i == pause_at - 1, instruction[i], data_out);
       captured[i] = data_out;
+      if (i == pause_at - 1) begin
+        pause();
+        if (i != 5) clock(1'b0);
+      end
     end
+    clock(1'b1);
+    clock(1'b0);
+  endtask
+
+  // Capture, Exit1 and Update with no shift, of the IR or the selected DR
+  task automatic capture_update(input bit instruction);
+    if (state == TEST_LOGIC_RESET) clock(1'b0);
+    if (state != SELECT_DR) clock(1'b1);
+    if (instruction) clock(1'b1);
+    clock(1'b0);
+    clock(1'b1);
     clock(1'b1);
     clock(1'b0);
   endtask
@@ -122,14 +147,19 @@ module sf_tap_master (
   // Array order is shift order, first bit nearest tap_tdo
   task automatic shift_dr(input bit data_in[$], output bit data_out[$], input bit to_select = 1'b0);
     bit bit_out = 0;
+    int last = data_in.size() - 1;
     data_out.delete();
     if (state == TEST_LOGIC_RESET) clock(1'b0);
     if (state != SELECT_DR) clock(1'b1);
     clock(1'b0);
     clock(1'b0);
     foreach (data_in[i]) begin
-      step(i == data_in.size() - 1, data_in[i], bit_out);
+      step(i == last || i == pause_at - 1, data_in[i], bit_out);
       data_out.push_back(bit_out);
+      if (i == pause_at - 1) begin
+        pause();
+        if (i != last) clock(1'b0);
+      end
     end
     clock(1'b1);
 
