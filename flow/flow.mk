@@ -27,7 +27,7 @@ SLICE_CHECK = LEFS="$(SLICE_LEFS)" CONFIG=flow/sf_slice/config.mk \
   SCAN_DESCRIPTION=$(SLICE_WORK)/scan_chains.json \
   $(PICTURE_EXE) -no_init -threads 4 -exit scripts/check_floorplan.tcl
 
-.PHONY: slice-picture slice-check slice-check-bad
+.PHONY: slice-picture slice-picture-routed slice-check slice-check-bad
 
 # The picture is drawn large enough for the cells to show, then cut to a few
 # colours to keep the file small.
@@ -37,6 +37,13 @@ slice-picture:
 	  $(PICTURE_EXE) -no_init -threads 4 -exit flow/common/picture.tcl \
 	  > $(SLICE_LOGS)/picture.log 2>&1
 	convert runs/sf_slice_placed.png -colors 16 runs/sf_slice_placed.png
+
+slice-picture-routed:
+	QT_QPA_PLATFORM=offscreen DEF=$(SLICE_RESULTS)/6_final.def LEFS="$(SLICE_LEFS)" \
+	  IMAGE=runs/sf_slice_routed.png IMAGE_WIDTH=$(SLICE_PICTURE_WIDTH) \
+	  $(PICTURE_EXE) -no_init -threads 4 -exit flow/common/picture.tcl \
+	  > $(SLICE_LOGS)/picture_routed.log 2>&1
+	convert runs/sf_slice_routed.png -colors 16 runs/sf_slice_routed.png
 
 slice-check:
 	DEF=$(SLICE_RESULTS)/3_place.def $(SLICE_CHECK)

@@ -17,4 +17,7 @@ Run  Level      Stage      WNS ps  TNS ps    Hold ps  Overflow                  
 010  mekong_sf  placement  -382.7  -307,938  -4.9     1 gcell edge, 1 track      --   285,620 um2 die
 011  mekong_sf  placement  -143.1  -7,961    -6.2     none                       --   7,203 um2 cells
 012  mekong_sf  placement  +11.6   0         -6.2     none                       --   7,140 um2 cells, 49,626 cells
+020  mekong_sf  tree       -317.7  -14,343   -37.9    --                         --   axi_clk trunk, 868 hold buffers
+021  mekong_sf  tree       -279.5  -24,448   -50.3    --                         --   148 port registers in a band
+022  mekong_sf  routed     -171.9  -10,430   -12.0    none, 34 edges full        0    8,473 um2 cells, 60,560 cells
 ===  =========  =========  ======  ========  =======  =========================  ===  =============================

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# views.tcl  Timing view and abstract of a placed partition
+# views.tcl  Timing view and abstract of a partition
 # ----------------------------------------------------------------------------
 
 # One session holds one corner. With several loaded, every view would get
@@ -12,10 +12,23 @@ foreach lib $::env(LIBS) {
 # The SDC has no driving cells, which the model would count into every arc.
 read_sdc $::env(SDC)
 source $::env(LAYER_PARASITICS_FILE)
-if { [regexp {^[4-6]_} [file tail $::env(ODB)]] } {
+
+# Parasitics by stage
+# A routed database is extracted, so that the clock latency in the view is
+# that of the routed tree. The top's tree is balanced against it.
+set stage [file tail $::env(ODB)]
+if { [regexp {^[4-6]_} $stage] } {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if { [regexp {^(5_2|5_3|5_route|6_)} $stage] } {
+  set spef [file rootname $::env(LIBERTY)].spef
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+} else {
+  estimate_parasitics -placement
+}
 
 set cell [[ord::get_db_block] getName]
 write_timing_model -library_name $::env(LIBRARY) -cell_name $cell $::env(LIBERTY)

@@ -62,6 +62,11 @@ export MACRO_ROWS_HALO_Y = 0
 export TOP_SLICE_MASTER  = sf_slice
 export TOP_SLICE_PATTERN = g_slice\[([0-7])\]\.u_slice
 
+# The slices' pins on M4 and M6 need the top's tracks laid from each row.
+# The platform sets its own track script later, hence the override.
+export TOP_SLICE_PIN_LAYERS = M4 M6
+override export MAKE_TRACKS = $(TOP_FLOW)/tracks.tcl
+
 export FOOTPRINT_TCL        = $(TOP_FLOW)/slices.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/pins.tcl
 export POST_TAPCELL_TCL     = $(TOP_FLOW)/spine.tcl
@@ -72,6 +77,10 @@ export POST_TAPCELL_TCL     = $(TOP_FLOW)/spine.tcl
 # registers and repeaters at a low density.
 export TOP_PORT_ROWS     = 2
 export TOP_UPPER_DENSITY = 10
+
+# The decision ports' own registers stay in a band along the south edge.
+export TOP_PORT_BAND      = 20.0
+export TOP_PORT_REGISTERS = u_dec?_arb.out_data_q* u_dec?_arb.out_valid_q* u_dec?_arb.skid_valid_q*
 
 # Ports other than the lanes: vertical pin layers on the south edge
 export TOP_PORT_LAYERS   = M3 M5
@@ -138,9 +147,32 @@ export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW)/place_repair.tcl
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
+# The trees below the trunk are held to 25 ps of skew and 60 ps of slew at
+# the registers (SDC units are ps), the clock slew limit at typical.
 export TOP_TRUNK_BUFFER       = BUFx12f_ASAP7_75t_R
 export TOP_TRUNK_STEP         = 120
+export TOP_CTS_SKEW           = 25
+export TOP_CTS_SINK_SLEW      = 60
+export TOP_AXI_TRUNK_OFFSET   = 3.24
+export TOP_AXI_DELAY_CELL     = BUFx4f_ASAP7_75t_R
 export PRE_CTS_TCL            = $(TOP_FLOW)/trunk.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 10
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Hold is repaired 10 ps past the 8 ps of uncertainty (SDC units are ps).
+# After routing only the ends that miss are padded, since padding the
+# crossings between clk and axi_clk further costs them setup.
+export HOLD_SLACK_MARGIN      = 10
+export TOP_HOLD_MARGIN        = 0
+
+# ----------------------------------------------------------------------------
+# Routing and GDS
+# ----------------------------------------------------------------------------
+# The slices enter the GDS from their own routed layout, each copy placed
+# and mirrored as the DEF gives it.
+export SLICE_GDS            ?= $(PROJECT_ROOT)/build/flow/sf_slice/results/asap7/sf_slice/base/6_final.gds
+export ADDITIONAL_GDS        = $(SLICE_GDS)
+
+# The clock branches are aligned once more, and hold repaired, on the
+# routed and extracted wires.
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/post_route.tcl

@@ -47,7 +47,7 @@ $(SLICE_VIEW_SDC): constraints/sf_slice/flow.sdc $(wildcard constraints/sf_slice
 # ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
-.PHONY: top-picture
+.PHONY: top-picture top-picture-routed
 
 top-picture:
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP_RESULTS)/3_place.def \
@@ -55,3 +55,13 @@ top-picture:
 	  IMAGE=runs/mekong_sf_placed.png IMAGE_WIDTH=$(TOP_PICTURE_WIDTH) \
 	  $(PICTURE_EXE) -no_init -threads 4 -exit flow/mekong_sf/picture.tcl \
 	  > $(TOP_LOGS)/picture.log 2>&1
+
+# The routed picture also shows the top's own wiring on M7, which crosses
+# the slices, and on M5 and M6 in the spine.
+top-picture-routed:
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP_RESULTS)/6_final.def \
+	  LEFS="$(SLICE_LEFS) $(SLICE_VIEWS)/sf_slice.lef" SHOW_LAYERS="M5 M6 M7" \
+	  IMAGE=runs/mekong_sf_routed.png IMAGE_WIDTH=$(TOP_PICTURE_WIDTH) \
+	  $(PICTURE_EXE) -no_init -threads 4 -exit flow/mekong_sf/picture.tcl \
+	  > $(TOP_LOGS)/picture_routed.log 2>&1
+	convert runs/mekong_sf_routed.png -colors 32 runs/mekong_sf_routed.png

@@ -3,12 +3,13 @@
 # ----------------------------------------------------------------------------
 
 proc trunk_buffer { name input_net x y } {
-  # One trunk buffer, placed and kept, driving a net of its own name.
+  # One trunk buffer, placed and kept. Its output net takes the buffer's
+  # name with _out, since a netlist may not give a net and a cell one name.
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(TOP_TRUNK_BUFFER)]
   set inst [odb::dbInst_create $block $master $name]
   [$inst findITerm A] connect $input_net
-  set output_net [odb::dbNet_create $block $name]
+  set output_net [odb::dbNet_create $block ${name}_out]
   $output_net setSigType CLOCK
   [$inst findITerm Y] connect $output_net
   $inst setLocation [expr { $x - [$master getWidth] / 2 }] $y
@@ -21,7 +22,7 @@ proc trunk_run { name input_net x y_from y_to } {
   # Buffers at most one step apart from y_from to y_to, the last at y_to.
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set step [expr { $::env(TOP_TRUNK_STEP) * $dbu }]
-  set count [expr { max(1, int(ceil(abs($y_to - $y_from) / $step))) }]
+  set count [expr { max(1, int(ceil(abs($y_to - $y_from) / double($step)))) }]
   set net $input_net
   for { set i 1 } { $i <= $count } { incr i } {
     set y [expr { $y_from + ($y_to - $y_from) * $i / $count }]
@@ -61,7 +62,10 @@ foreach iterm $sinks {
 # The trunk runs from the port to the middle of the spine, splits there to
 # the quarter points and again to the middle of each slice row, so the four
 # taps lie at the same depth and the same wire length from the port.
+# A first buffer stands at the port, so that the port's driver sees no
+# long wire.
 set y_port [expr { [$die yMin] }]
+set root_net [trunk_buffer clk_trunk_0 $root_net $x_middle $y_port]
 set middle [trunk_run clk_trunk $root_net $x_middle $y_port [expr { [$die yMin] + 2 * $row_height }]]
 set taps {}
 foreach half { 0 1 } {
@@ -85,13 +89,44 @@ foreach iterm $sinks {
   lset counts $row [expr { [lindex $counts $row] + 1 }]
 }
 
+# axi_clk trunk
+# axi_clk rises with clk at the ports and the CSR trades data with clk
+# registers as one synchronous design. It runs beside the clk trunk, through
+# the same buffers and lengths of wire, to the tap of the row that holds
+# its registers, so both clocks reach that row alike at every corner. What
+# the clk tree spends below its tap is added after the tree (post_cts.tcl).
+set axi_net [[$block findBTerm axi_clk] getNet]
+set axi_sinks [$axi_net getITerms]
+set y_sum 0
+foreach iterm $axi_sinks {
+  set box [[$iterm getInst] getBBox]
+  set y_sum [expr { $y_sum + ([$box yMin] + [$box yMax]) / 2 - [$die yMin] }]
+  $iterm disconnect
+}
+set axi_row [expr { min(3, max(0, $y_sum / [llength $axi_sinks] / $row_height)) }]
+set half [expr { $axi_row / 2 }]
+set x_axi [expr { $x_middle + round($::env(TOP_AXI_TRUNK_OFFSET) * $dbu) }]
+set y_middle [expr { [$die yMin] + 2 * $row_height }]
+set y_quarter [expr { [$die yMin] + (2 * $half + 1) * $row_height }]
+set y_tap [expr { [$die yMin] + $axi_row * $row_height + $row_height / 2 }]
+set net [trunk_buffer axi_trunk_0 $axi_net $x_axi $y_port]
+set net [trunk_run axi_trunk $net $x_axi $y_port $y_middle]
+set net [trunk_run axi_trunk_q$half $net $x_axi $y_middle $y_quarter]
+set ::axi_tap [trunk_run axi_tap$axi_row $net $x_axi $y_quarter $y_tap]
+foreach iterm $axi_sinks {
+  $iterm connect $::axi_tap
+}
+utl::info FLW 852 "axi_clk trunk to row $axi_row with [llength $axi_sinks] sinks."
+
 set tree_nets {}
-foreach tap $taps {
+foreach tap [concat $taps [list $::axi_tap]] {
   lappend tree_nets [$tap getName] {*}[gated_nets $tap]
 }
-foreach port { axi_clk tck } {
-  set net [[$block findBTerm $port] getNet]
-  lappend tree_nets [$net getName] {*}[gated_nets $net]
-}
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets $tree_nets]
+set tck_net [[$block findBTerm tck] getNet]
+lappend tree_nets [$tck_net getName] {*}[gated_nets $tck_net]
+# The trees below the taps are balanced against the slices' own insertion
+# delay, which their timing views carry, and the skew bound keeps the port
+# registers near the mean arrival.
+set ::env(CTS_ARGS) [list -clk_nets $tree_nets -max_skew $::env(TOP_CTS_SKEW) \
+  -max_sink_slew $::env(TOP_CTS_SINK_SLEW)]
 utl::info FLW 851 "Trunk taps with $counts sinks from south to north; trees on [llength $tree_nets] nets."

@@ -60,7 +60,10 @@ export MACRO_PLACEMENT_TCL  = $(SLICE_FLOW)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(SLICE_FLOW)/pins.tcl
 
 # Straps: width, spacing, pitch, offset from the core edge (um)
-export SLICE_M5_STRAPS  = 0.12 0.072 5.4 2.7
+# The M5 straps run at a third of the M6 pitch. At 5.4 um, rows that start
+# beside a RAM's keep-out were fed from one side over up to 4.5 um of M2
+# rail, and the static drop there reached 0.65% against the slice's 0.4%.
+export SLICE_M5_STRAPS  = 0.12 0.072 1.8 0.9
 export SLICE_M6_STRAPS  = 0.288 0.096 5.4 2.7
 export PDN_TCL          = $(SLICE_FLOW)/pdn.tcl
 export POST_PDN_TCL     = $(FLOW_COMMON)/check_grid.tcl
@@ -101,6 +104,11 @@ export RAM_CLOCK_PIN          = clk
 export PRE_CTS_TCL            = $(FLOW_COMMON)/ram_clocks.tcl
 export POST_CTS_TCL           = $(FLOW_COMMON)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# The tree is held to 20 ps of skew and 60 ps of slew at the slow corner, so
+# that every port register stays within 30 ps of the mean clock arrival and
+# the clock pins stay well under 60 ps at typical (SDC units are ps).
+export CTS_ARGS               = -max_skew 20 -max_sink_slew 60
 
 # Hold is repaired 10 ps past the 8 ps of uncertainty (SDC units are ps).
 export HOLD_SLACK_MARGIN      = 10

@@ -1,0 +1,68 @@
+# ----------------------------------------------------------------------------
+# clock_align.tcl  Delay stages that bring clock branches into line
+# ----------------------------------------------------------------------------
+
+proc delay_stage { net name } {
+  # One buffer between a clock net and all of its loads, placed beside the
+  # net's driver and kept. Returns the net that it drives, named after it
+  # with _out.
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(TOP_AXI_DELAY_CELL)]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  set box [[[$net getFirstOutput] getInst] getBBox]
+  $inst setLocation [$box xMin] [$box yMax]
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+  return $output
+}
+
+proc pin_arrival { pin corner } {
+  # Rising arrival of the clock's rising edge at a pin, midway between
+  # early and late
+  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+  if { ![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text match early late] } {
+    utl::error FLW 863 "No rising arrival of a clock at [get_full_name $pin]."
+  }
+  expr { ($early + $late) / 2 }
+}
+
+proc slice_clock_pins { row } {
+  # Clock pins of the two slices of a row
+  set pins {}
+  foreach column { 0 1 } {
+    set number [expr { 2 * $row + $column }]
+    foreach cell [get_cells -quiet * -filter "ref_name == $::env(TOP_SLICE_MASTER)"] {
+      if { [regexp $::env(TOP_SLICE_PATTERN) [get_full_name $cell] match found] && $found == $number } {
+        lappend pins [get_pins -of_objects $cell -filter "name == clk"]
+      }
+    }
+  }
+  return $pins
+}
+
+proc row_arrival { row corner } {
+  # Mean arrival at the clock pins of a row's slices
+  set pins [slice_clock_pins $row]
+  expr { [tcl::mathop::+ {*}[lmap pin $pins { pin_arrival $pin $corner }]] / [llength $pins] }
+}
+
+proc report_slice_clocks { } {
+  foreach row { 0 1 2 3 } {
+    utl::info FLW 864 [format "Slices of row %d clocked at %.1f ps (slow) and %.1f ps (fast)." \
+      $row [row_arrival $row slow] [row_arrival $row fast]]
+  }
+}
