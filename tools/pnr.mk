@@ -38,7 +38,8 @@ SLICE_STAGES       ?= 2_floorplan 3_3_place_gp 3_4_place_resized 3_place
 SLICE_REPORT_STAGE ?= 3_place
 SLICE_REPORT_ROUTE ?= 1
 
-.PHONY: slice-netlist slice-floorplan slice-place slice-defs slice-cts slice-report
+.PHONY: slice-netlist slice-floorplan slice-place slice-defs slice-cts slice-grt slice-route
+.PHONY: slice-finish slice-report
 
 # The netlist and its constraints enter the flow as the synthesis results.
 slice-netlist: $(SLICE_NETLIST) $(SLICE_SDC)
@@ -71,6 +72,18 @@ slice-defs:
 slice-cts:
 	$(SLICE_ORFS) do-cts
 	$(call slice_defs,4_cts)
+
+# Global routing with its repair, then detailed routing, fillers, the final
+# report and the merged GDS. Each stage starts from the last one's database.
+slice-grt:
+	$(SLICE_ORFS) do-5_1_grt
+
+slice-route:
+	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+slice-finish:
+	$(SLICE_ORFS) do-finish
+	$(SLICE_ORFS) do-gds
 
 slice-report:
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/report_place.tcl \

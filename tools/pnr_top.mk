@@ -12,9 +12,10 @@ endif
 # ----------------------------------------------------------------------------
 # Slice views
 # ----------------------------------------------------------------------------
-# Written from the slice's placed database, one laypnr session a corner,
-# from the slice's flow constraints without the driving cells.
-SLICE_VIEW_STAGE ?= 3_place
+# Written from the slice's routed database, one laypnr session a corner,
+# from the slice's flow constraints without the driving cells. The top's
+# tree is balanced against the latency of the routed slice tree.
+SLICE_VIEW_STAGE ?= 6_final
 SLICE_VIEW_ODB    = $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb
 SLICE_VIEW_LOGS   = $(SLICE_VIEWS)/logs
 
@@ -46,6 +47,7 @@ $(SLICE_VIEWS)/sf_slice.lef: $(SLICE_VIEW_ODB) $(SLICE_VIEW_SDC)
 # Top level
 # ----------------------------------------------------------------------------
 TOP_NETLIST ?= build/synth/mekong_sf/synth.v
+SLICE_GDS   ?= $(SLICE_RESULTS)/6_final.gds
 
 TOP_ORFS = env PNR_SEED=$(PNR_SEED) $(MAKE) --no-print-directory -f $(ORFS_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/mekong_sf/config.mk \
@@ -55,13 +57,15 @@ TOP_ORFS = env PNR_SEED=$(PNR_SEED) $(MAKE) --no-print-directory -f $(ORFS_HOME)
   SDC_FILE=$(abspath $(TOP_SDC)) \
   SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) \
   SLICE_SCAN_DESCRIPTION=$(abspath $(SLICE_SCAN_DESCRIPTION)) \
+  SLICE_GDS=$(abspath $(SLICE_GDS)) \
   NUM_CORES=$(PNR_THREADS) \
   OR_SEED=$(PNR_SEED) \
   'DONT_USE_CELLS=$(PNR_DONT_USE)'
 
 TOP_STAGES = 2_floorplan 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_place
 
-.PHONY: top-netlist top-floorplan top-place top-defs top-cts top-report
+.PHONY: top-netlist top-floorplan top-place top-defs top-cts top-grt top-route top-finish
+.PHONY: top-report
 
 top-netlist: $(TOP_NETLIST) $(TOP_SDC) $(SLICE_VIEWS)/sf_slice.lef
 	mkdir -p $(TOP_RESULTS) $(TOP_LOGS)
@@ -91,6 +95,18 @@ top-defs:
 top-cts:
 	$(TOP_ORFS) do-cts
 	$(call top_defs,4_cts)
+
+# Global routing with its repair, then detailed routing and fillers, the
+# final report and the GDS with the slices merged in
+top-grt:
+	$(TOP_ORFS) do-5_1_grt
+
+top-route:
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-finish:
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds
 
 # Paths, hold, electrical limits and a global-route congestion estimate
 top-report:
