@@ -21,7 +21,12 @@ SIGNOFF_OUT  := build/signoff
 # ============================================================================
 
 # Both levels to GDS, the slice first because the top reads its views.
-all: slice-finish slice-views top-finish
+# Each stage starts from the database that the one before it saved.
+SLICE_STEPS := slice-place slice-cts slice-grt slice-route slice-finish slice-views
+TOP_STEPS   := top-place top-cts top-grt top-route top-finish
+
+all:
+	for step in $(SLICE_STEPS) $(TOP_STEPS); do $(MAKE) --no-print-directory $$step || exit 1; done
 
 # ============================================================================
 # Continuous integration
