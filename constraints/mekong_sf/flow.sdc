@@ -31,3 +31,10 @@ set_false_path -from [get_ports test_mode]
 # scan_en changes only between shift and capture, with a whole 10 ns shift
 # cycle to settle, so only its hold is repaired here.
 set_false_path -setup -from [get_ports scan_en]
+
+# The hop into the flop beside each scan_out (scan_last_*) is used only in
+# shift, at 10 ns, so only its hold is repaired here.
+set scan_last_si [get_pins -quiet scan_last_*/SI]
+if {[llength $scan_last_si]} {
+    set_false_path -setup -to $scan_last_si
+}
