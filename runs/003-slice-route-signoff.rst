@@ -151,14 +151,13 @@ The rows there begin at 54.0 um, and the nearest M5 strap lies 3.3 um
 further east, since the one at 51.8 um runs over the keep-out where no
 rail meets it. Each rail of those rows is therefore fed from one side only,
 through one via stack of about 46 ohm and up to 4.5 um of M2 rail, while a
-group of output buffers and lane flops draws its current there. Run 003
-halves the M5 strap pitch to 2.7 um.
+group of output buffers and lane flops draws its current there. Run 004
+narrows the M5 strap pitch.
 
 6. Not run
 ==========
 
 The clock and constraint audits did not finish, as stated above. No metal
 fill was added, because the platform gives no fill rules for ASAP7 and the
-deck has no density rules to meet. The routed views in
-``build/flow/sf_slice/views`` were not handed to the top, because run 003
-moved the lane pins.
+deck has no density rules to meet. Run 004 moved the lane pins, so the
+views of this layout are out of date for the top.

@@ -14,6 +14,8 @@ Run  Level      Stage      WNS ps  TNS ps    Hold ps  Overflow                  
 ===  =========  =========  ======  ========  =======  =========================  ===  =============================
 001  sf_slice   placement  +8.6    0         -5.5     18 gcell edges, 18 tracks  --   29,535 um2 core, 55.6%
 002  sf_slice   synthesis  +17.7   0         --       --                         --   3,387 um2 cells, 26,032 cells
+003  sf_slice   routed     +32.1   0         +1.0     19 gcell edges, 19 tracks  0    5,386 um2 cells, 37,996 cells
+004  sf_slice   routed     +42.2   0         +3.8     31 gcell edges, 31 tracks  0    5,391 um2 cells, 36,971 cells
 010  mekong_sf  placement  -382.7  -307,938  -4.9     1 gcell edge, 1 track      --   285,620 um2 die
 011  mekong_sf  placement  -143.1  -7,961    -6.2     none                       --   7,203 um2 cells
 012  mekong_sf  placement  +11.6   0         -6.2     none                       --   7,140 um2 cells, 49,626 cells

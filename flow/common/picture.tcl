@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# picture.tcl  Layout picture of a placed design
+# picture.tcl  Layout picture of a placed or routed design
 # ----------------------------------------------------------------------------
 
 foreach lef $::env(LEFS) {
