@@ -12,6 +12,7 @@ include mk/handoff.mk
 
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 4
+CI_MUTANT_JOBS ?= 8
 SIGNOFF_OUT  := build/signoff
 
 .PHONY: all ci ci-bench ci-flow ci-early signoff signoff-slice signoff-top handoff
@@ -38,11 +39,13 @@ all:
 # early checks of both levels.
 ci: ci-bench ci-flow ci-early
 
+# The slice is tested where it stands in the top's bench, so its mutants
+# and coverage are drawn and measured at the top, over every module.
 ci-bench:
-	$(SIGNOFF) run signoff/sf_slice.toml --only lock,design,bench,mutants \
+	$(SIGNOFF) run signoff/sf_slice.toml --only lock,design,bench \
 	  -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci.sf_slice
-	$(SIGNOFF) run signoff/mekong_sf.toml --only lock,design,bench,mutants \
-	  -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci.mekong_sf
+	$(SIGNOFF) run signoff/mekong_sf.toml --only lock,design,bench,coverage,mutants \
+	  -j $(CI_MUTANT_JOBS) --out $(SIGNOFF_OUT)/ci.mekong_sf
 
 ci-flow:
 	$(MAKE) slice-place
