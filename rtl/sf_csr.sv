@@ -137,11 +137,23 @@ module sf_csr
   // --------------------------------------------------------------------------
 
   logic [7:0][COUNTERS-1:0][31:0] count_q;
+  logic [7:0]                     cnt_clear_q;
+
+  // The clear reaches 1,536 counter flops, so it is registered once per
+  // slice in the clk domain first. The routed top missed setup by 24 ps on
+  // the direct path from the axi_clk register.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cnt_clear_q <= '0;
+    end else begin
+      cnt_clear_q <= {8{cnt_clear}};
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 8; s++) begin
       for (int c = 0; c < COUNTERS; c++) begin
-        if (!rst_n || cnt_clear) begin
+        if (!rst_n || cnt_clear_q[s]) begin
           count_q[s][c] <= '0;
         end else if (cnt_en_q && evt_q[s][c]) begin
           count_q[s][c] <= count_q[s][c] + 32'd1;
