@@ -9,9 +9,9 @@ the clock tree, clocks are ideal and hold is not yet repaired. Overflow is
 that of a global route of the placed design, and a dash stands for a check
 that the stage does not reach.
 
-===  =========  =========  ======  ========  =======  =========================  ===  =============================
+===  =========  =========  ======  ========  =======  =========================  ===  ===============================
 Run  Level      Stage      WNS ps  TNS ps    Hold ps  Overflow                   DRC  Area
-===  =========  =========  ======  ========  =======  =========================  ===  =============================
+===  =========  =========  ======  ========  =======  =========================  ===  ===============================
 001  sf_slice   placement  +8.6    0         -5.5     18 gcell edges, 18 tracks  --   29,535 um2 core, 55.6%
 002  sf_slice   synthesis  +17.7   0         --       --                         --   3,387 um2 cells, 26,032 cells
 003  sf_slice   routed     +32.1   0         +1.0     19 gcell edges, 19 tracks  0    5,386 um2 cells, 37,996 cells
@@ -22,4 +22,6 @@ Run  Level      Stage      WNS ps  TNS ps    Hold ps  Overflow                  
 020  mekong_sf  tree       -317.7  -14,343   -37.9    --                         --   axi_clk trunk, 868 hold buffers
 021  mekong_sf  tree       -279.5  -24,448   -50.3    --                         --   148 port registers in a band
 022  mekong_sf  routed     -171.9  -10,430   -12.0    none, 34 edges full        0    8,473 um2 cells, 60,560 cells
-===  =========  =========  ======  ========  =======  =========================  ===  =============================
+030  sf_slice   routed     +42.8   0         +9.6     --                         0    4,665 um2 cells, 36,632 cells
+030  mekong_sf  routed     -23.9   -221      -22.2    --                         0    8,275 um2 cells, 67,260 cells
+===  =========  =========  ======  ========  =======  =========================  ===  ===============================
