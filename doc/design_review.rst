@@ -100,9 +100,9 @@ DR-20  A write miss's BCAST_INV left port 0 before the       moderate  The inter
                                                                        the reader answers at once and does not install
                                                                        its fill.
 DR-21  The scan flops' SI inputs are timed at full speed     moderate  The constraints of the func, capture and bist       sign-off slack checks in the func,
-       outside shift mode, because the scan flop's Liberty             modes cut the paths into SI pins, with the reason   capture and bist modes at both levels
-       has no condition on SE, so holding scan_en low does             written beside the exception.
-       not remove them. The hop from the last chain of
+       outside shift mode, because the scan flop's Liberty             modes cut the paths into the SI pins of the top's   capture and bist modes at the top; the
+       has no condition on SE, so holding scan_en low does             last chain flops, with the reason written beside    hop is gone from run 030's sign-off
+       not remove them. The hop from the last chain of                 the exception (commit 63c04e8).
        slice 7 to the flop beside scan_out[3] misses 937 ps
        by 283.5 ps (run 012), and holding scan_en low
        leaves the check in place (run 011).
@@ -140,6 +140,10 @@ DR-27  With the fix of DR-26, a write miss woken behind a    serious   Victim ch
        release replays, finds the only way of its set                  other entries, so a replay may use the way of its   testbench case yet.
        recorded by its own entry and waits on the set,                 own entry.
        which nothing will wake (replay_blocked_by_own_way).
+DR-28  The clear of the event counters left an axi_clk       moderate  The clear is registered once per slice in the clk   +test=csr for the function; the sign-off
+       register for all 1,536 counter flops in one clk                 domain before it fans out, one cycle later          slack check of the next top layout
+       cycle, and the routed top missed setup by 23.9 ps               (commit a982586).
+       on 30 of them (run 030).
 =====  ====================================================  ========  ==================================================  ========================================
 
 2. Points not shown
