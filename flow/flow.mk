@@ -27,7 +27,7 @@ SLICE_CHECK = LEFS="$(SLICE_LEFS)" CONFIG=flow/sf_slice/config.mk \
   SCAN_DESCRIPTION=$(SLICE_WORK)/scan_chains.json \
   $(PICTURE_EXE) -no_init -threads 4 -exit scripts/check_floorplan.tcl
 
-.PHONY: slice-picture slice-picture-routed slice-check slice-check-bad
+.PHONY: slice-picture slice-picture-routed slice-check slice-check-bad slice-check-lanes
 
 # The picture is drawn large enough for the cells to show, then cut to a few
 # colours to keep the file small.
@@ -47,6 +47,11 @@ slice-picture-routed:
 
 slice-check:
 	DEF=$(SLICE_RESULTS)/3_place.def $(SLICE_CHECK)
+
+# Each lane_out of the slow view drives the lane_in of the same bit, as in
+# the stacked slices, and must stay within that pin's slew limit.
+slice-check-lanes:
+	python3 flow/sf_slice/check_lanes.py $(SLICE_VIEWS)/sf_slice_slow.lib
 
 # The check must fail on a copy of the placed slice whose lane_out[5] is
 # moved one track east and whose RAM of bank 0, pair 1 faces away from its

@@ -108,6 +108,17 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+# Extra hold on chosen inputs
+# The minimum input delay is lowered on these ports only, so that the
+# repairs here and at global route pad their paths by the margin. The
+# constraint goes on with the stage's SDC but not into the timing views,
+# which are written from the level's own constraints.
+if { [info exists ::env(EXTRA_HOLD_PORTS)] && $::env(EXTRA_HOLD_PORTS) != "" } {
+  set extra_ports [get_ports $::env(EXTRA_HOLD_PORTS)]
+  set_input_delay {*}[at_mean_arrival clk] -min [expr { -$::env(EXTRA_HOLD_MARGIN) }] $extra_ports
+  utl::info FLW 764 "[llength $extra_ports] inputs keep $::env(EXTRA_HOLD_MARGIN) ps of extra hold margin."
+}
 estimate_parasitics -placement
 
 # Repair

@@ -96,6 +96,12 @@ export PLACE_DENSITY     = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Lane port buffers, placed at their pins ahead of the repair
+export PRE_RESIZE_TCL      = $(SLICE_FLOW)/lane_buffers.tcl
+export LANE_IN_BUFFER      = BUFx4f_ASAP7_75t_R
+export LANE_OUT_BUFFER     = BUFx4f_ASAP7_75t_R
+export LANE_OUT_BUFFER_FAR = BUFx12f_ASAP7_75t_R
+
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
@@ -112,3 +118,11 @@ export CTS_ARGS               = -max_skew 20 -max_sink_slew 60
 
 # Hold is repaired 10 ps past the 8 ps of uncertainty (SDC units are ps).
 export HOLD_SLACK_MARGIN      = 10
+
+# Lane inputs are repaired against 45 ps more, because the lane_out of the
+# slice below reaches them with no cell between and the top cannot pad that
+# path. With 15 and 30 ps the top's lane inputs still missed hold by 14 and
+# 10 ps, since the estimates behind the repair fall short of the routed
+# delays.
+export EXTRA_HOLD_PORTS       = lane_in*
+export EXTRA_HOLD_MARGIN      = 45
