@@ -887,3 +887,14 @@ Top                             9,877
 Sign-off allows a synthesized count of at most 1.5 times the cells set in the
 specification's limits, 30,000 for the top and 52,000 for a slice, so the bar of
 the top is 45,000 cells and its 41,984 lie within it.
+
+The RTL of commit a982586 synthesizes to 25,788 cells per slice and 39,702 at
+the top (run 030).
+
+11. RTL freeze
+==============
+
+The RTL is frozen at commit a982586. The bench passes all twelve runs on it,
+with line and branch coverage and the mutant bars met at the top (run 030).
+After the freeze an RTL change names, in its commit, the report, review finding
+or failing test that calls for it.
