@@ -166,5 +166,8 @@ foreach bterm [$block getBTerms] {
   set worst [expr { max($worst, [lindex $place 5]) }]
   incr moved
 }
+# Supply pins of the added buffers
+global_connect
+
 utl::info FLW 783 [format "%d lane port buffers at their pins, %d of them added, %d strong ones, largest cost %.1f um." \
   $moved $added $far [expr { double($worst) / $::dbu }]]
