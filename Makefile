@@ -15,7 +15,7 @@ SIGNOFF_JOBS ?= 4
 CI_MUTANT_JOBS ?= 8
 SIGNOFF_OUT  := build/signoff
 
-.PHONY: all ci ci-bench ci-flow ci-early signoff signoff-slice signoff-top handoff
+.PHONY: all ci ci-bench ci-flow ci-place ci-early signoff signoff-slice signoff-top handoff
 
 # ============================================================================
 # Full build
@@ -47,12 +47,14 @@ ci-bench:
 	$(SIGNOFF) run signoff/mekong_sf.toml --only lock,design,bench,coverage,mutants \
 	  -j $(CI_MUTANT_JOBS) --out $(SIGNOFF_OUT)/ci.mekong_sf
 
-ci-flow:
-	$(MAKE) slice-place
+ci-flow: ci-place
 	$(MAKE) slice-report slice-check
 	$(MAKE) eq-slice eq-slice-scan
 
-ci-early: ci-flow synth-top
+ci-place:
+	$(MAKE) slice-place
+
+ci-early: ci-place synth-top
 	$(SIGNOFF) run signoff/sf_slice.toml --early $(SLICE_RESULTS)/3_place.def \
 	  -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early.sf_slice
 	$(SIGNOFF) run signoff/mekong_sf.toml --early $(SYNTH_DIR)/mekong_sf/synth.v \

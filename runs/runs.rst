@@ -22,6 +22,9 @@ Run  Level      Stage      WNS ps  TNS ps    Hold ps  Overflow                  
 020  mekong_sf  tree       -317.7  -14,343   -37.9    --                         --   axi_clk trunk, 868 hold buffers
 021  mekong_sf  tree       -279.5  -24,448   -50.3    --                         --   148 port registers in a band
 022  mekong_sf  routed     -171.9  -10,430   -12.0    none, 34 edges full        0    8,473 um2 cells, 60,560 cells
+023  mekong_sf  sign-off   -161.1  -22,080   -15.4    none, 131 edges full       0    8,708 um2 cells, 66,324 cells
 030  sf_slice   routed     +42.8   0         +9.6     --                         0    4,665 um2 cells, 36,632 cells
 030  mekong_sf  routed     -23.9   -221      -22.2    --                         0    8,275 um2 cells, 67,260 cells
+031  sf_slice   routed     +37.1   0         +9.6     --                         0    4,891 um2 cells, 38,175 cells
+031  mekong_sf  routed     -131.5  -16,360   +9.0     --                         0    8,118 um2 cells, 65,752 cells
 ===  =========  =========  ======  ========  =======  =========================  ===  ===============================
