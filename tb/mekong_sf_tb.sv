@@ -1464,6 +1464,7 @@ module mekong_sf_tb;
       logic [45:0] release_line = '0;
       longint      start_cycle = 0;
       int          blocked[$];
+      logic [5:0]  unused_codes[6] = '{6'h15, 6'h00, 6'h29, 6'h08, 6'h2A, 6'h3E};
 
       // No BIST from power-up
       repeat (300) @(posedge clk);
@@ -1498,8 +1499,10 @@ module mekong_sf_tb;
       check_idcode("IDCODE after an empty IR scan");
       load_ir(IR_BYPASS);
       check_bypass("BYPASS");
-      load_ir(6'h15);
-      check_bypass("unused code 15");
+      foreach (unused_codes[i]) begin
+        load_ir(unused_codes[i]);
+        check_bypass($sformatf("unused code %h", unused_codes[i]));
+      end
 
       // Lifecycle disable
       load_ir(IR_MBIST_ACCESS);
@@ -1661,6 +1664,79 @@ module mekong_sf_tb;
       load_ir(IR_MBIST_ACCESS);
       network_scan(all_zeros, all_zeros, all_zeros, "network after Test-Logic-Reset");
 
+      // Run on slices 1 and 6 alone
+      // The other slices keep deciding, and keep the PASS bits of the
+      // failing run.
+      begin
+        bit chosen[SLICES] = '{1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0};
+        network_scan(all_zeros, all_ones, all_zeros, "opening SIB1 for two slices");
+        network_scan(chosen, all_ones, all_zeros, "START on slices 1 and 6");
+        repeat (100) @(posedge clk);
+        bist_status(8'h42, "STATUS with slices 1 and 6 in BIST");
+        single(0, line_in(0, 120), 3, OP_READ, txn);
+        single(1, line_in(7, 121), 4, OP_READ, txn);
+        bist_status(8'h42, "STATUS after two requests to other slices");
+        done  = 1'b0;
+        polls = 0;
+        while (!done && polls < 60) begin
+          network_scan(chosen, all_ones, all_zeros, "polling DONE of slices 1 and 6");
+          done = captured_csr[1][1] && captured_csr[6][1];
+          polls++;
+        end
+        foreach (captured_csr[s]) begin
+          if (captured_csr[s] !== (chosen[s] ? 10'b11111111_11 : 10'b00000000_00)) begin
+            fail($sformatf("slice %0d CSR reads %b after a run on slices 1 and 6", s, captured_csr[s]));
+          end
+        end
+        network_scan(all_zeros, all_ones, all_zeros, "clearing START of slices 1 and 6");
+        network_scan(all_zeros, all_zeros, all_zeros, "closing SIB1 after the two-slice run");
+        drain();
+        bist_status(8'h00, "STATUS after the two-slice run");
+        model.bist_done(1);
+        model.bist_done(6);
+      end
+
+      // START during the sweep after rst_n
+      // The update of START lands inside the 256-cycle sweep that follows a
+      // reset of clk, and every slice must still run once its sweep is over.
+      begin
+        realtime release_time = 0.0;
+        int      shifts = 0;
+        network_scan(all_zeros, all_ones, all_zeros, "opening SIB1 before rst_n");
+        shifts = tap.dr_shifts;
+        fork
+          network_scan(all_ones, all_ones, all_zeros, "START across rst_n");
+          begin
+            wait (tap.dr_shifts != shifts);
+            assert_rst_n();
+            repeat (5) @(posedge clk);
+            release_rst_n();
+            release_time = $realtime;
+          end
+        join
+        note($sformatf("START update %0.1f ns after the release of rst_n", tap.update_time - release_time));
+        if (tap.update_time < release_time || tap.update_time - release_time > 200 * period_ns) begin
+          fail("the START update did not land in the sweep after rst_n");
+        end
+        done  = 1'b0;
+        polls = 0;
+        while (!done && polls < 60) begin
+          network_scan(all_ones, all_ones, all_zeros, "polling DONE after rst_n");
+          done = 1'b1;
+          foreach (captured_csr[s]) if (!captured_csr[s][1]) done = 1'b0;
+          polls++;
+        end
+        foreach (captured_csr[s]) begin
+          if (captured_csr[s] !== 10'b11111111_11) begin
+            fail($sformatf("slice %0d CSR reads %b after a START set during its sweep", s, captured_csr[s]));
+          end
+        end
+        network_scan(all_zeros, all_ones, all_zeros, "clearing START after rst_n");
+        network_scan(all_zeros, all_zeros, all_zeros, "closing SIB1 after rst_n");
+        wait_block_ready();
+        check_reset_release();
+      end
+
       // Traffic after BIST
       for (int s = 0; s < SLICES; s++) begin
         logic [45:0] line = line_in(s, 90 + s);
@@ -1738,8 +1814,9 @@ module mekong_sf_tb;
       csr_expect(REG_PROTO_ERR, 32'd1, 32'hFFFF_FFFF, "PROTO_ERR after a DONE at the first credit");
 
       // rst_n with test_mode high
-      // The reset synchronizers are bypassed, so the credits return sooner
-      // than after the same reset in functional mode.
+      // The reset synchronizers are bypassed, so the credits return exactly
+      // two cycles sooner, the depth of the two-flop reset synchronizer of
+      // the specification.
       for (int bypass = 0; bypass < 2; bypass++) begin
         test_mode_next = 1'(bypass);
         drive_pins();
@@ -1753,7 +1830,7 @@ module mekong_sf_tb;
       test_mode_next = 1'b0;
       drive_pins();
       note($sformatf("first credit %0d cycles after rst_n, %0d with test_mode high", release_delay[0], release_delay[1]));
-      if (release_delay[1] >= release_delay[0]) fail("test_mode high did not bypass the rst_n synchronizer");
+      if (release_delay[0] - release_delay[1] != 2) fail("test_mode high did not bypass a two-flop rst_n synchronizer");
 
       // axi_rst_n and CTRL
       csr_write(REG_CTRL, 32'h0);
@@ -1868,6 +1945,8 @@ module mekong_sf_tb;
       // Byte strobes and CNT_EN
       csr_write(REG_CTRL, 32'h0, 4'h0);
       csr_expect(REG_CTRL, 32'h1, 32'h3, "CTRL after a write without strobes");
+      csr_write(REG_CTRL, 32'h0, 4'hE);
+      csr_expect(REG_CTRL, 32'h1, 32'h3, "CTRL after a write to its upper bytes");
       csr_write(REG_CTRL, 32'h0, 4'h1);
       csr_expect(REG_CTRL, 32'h0, 32'h3, "CTRL with CNT_EN cleared");
       model.counting = 1'b0;
@@ -1908,7 +1987,7 @@ module mekong_sf_tb;
       // Protocol errors
       single(0, line_in(4, 7), 1, 4'hB, txn);
       send_completion(CMP_DONE, {3'd5, 6'd9}, 0);
-      send_completion(3'd6, {3'd1, 6'd2}, 0);
+      for (int kind = 2; kind < 8; kind++) send_completion(3'(kind), {3'(kind), 6'd2}, 0);
       hold_all_acks = 1'b1;
       single(1, line_in(6, 9), 12, OP_WRITE, txn);
       hold_all_acks = 1'b0;
@@ -1974,8 +2053,22 @@ module mekong_sf_tb;
       note($sformatf("ERR_STATUS %h after the stuck bit", data));
       csr_write(REG_ERR_STATUS, 32'h0);
       csr_expect(REG_ERR_STATUS, data, 32'hFFFF_FFFF, "ERR_STATUS after writing 0");
+      csr_write(REG_ERR_STATUS, 32'hFFFF_FFFF, 4'hE);
+      csr_expect(REG_ERR_STATUS, data, 32'hFFFF_FFFF, "ERR_STATUS after writing ones without byte 0");
       csr_write(REG_ERR_STATUS, 32'h1);
       csr_expect(REG_ERR_STATUS, 32'h0, 32'hFFFF_FFFF, "ERR_STATUS after writing 1 to VALID");
+
+      // The faulty word in the other slices, both banks
+      for (int k = 0; k < SLICES; k++) begin
+        if (k == 1) continue;
+        model.leave_free(k, ECC_CORRECTED);
+        line = line_in(k, 8'h21 + 256 * (k % 2));
+        own_line(line, 20 + k, k % 2);
+        single(1 - k % 2, line, 30 + k, OP_WRITE, txn);
+        drain();
+      end
+      csr_write(REG_ERR_STATUS, 32'h1);
+      csr_expect(REG_ERR_STATUS, 32'h0, 32'hFFFF_FFFF, "ERR_STATUS cleared after the other slices");
       set_fault(1'b0);
       check_counters();
       probe(lines);
@@ -2106,6 +2199,11 @@ module mekong_sf_tb;
       end
       repeat (300) @(posedge clk);
       foreach (txns[i]) if (decided(0, txns[i])) fail("a request to a line with an open transfer was decided");
+
+      // DONE for an entry that waits or is free, with the tracker full
+      send_completion(CMP_DONE, {3'(TRACKER_SLICE), 6'((int'(grant.handle[5:0]) + 1) % model.tracker_entries)}, 0);
+      repeat (40) @(posedge clk);
+      foreach (txns[i]) if (decided(0, txns[i])) fail("a DONE for a waiting entry released a request");
       foreach (ports[i]) if (!decided(1, ports[i])) fail("port 1 stalled while the tracker of another slice was full");
       hold_line.delete();
       release_dones();
@@ -2193,9 +2291,11 @@ module mekong_sf_tb;
 
       // Case (f), woken request keeps its way
       // Counterexample "Woken request whose line is evicted before it replays"
+      // Counterexample "Set waiter evicts a line whose request has just been woken"
       // Seven ways of the set stay busy. The target line's transfer holds a
       // read of it, and its DONE is timed against a write miss to the set,
       // which must not evict the target before that read has been decided.
+      // At the two latest timings the write miss already waits on the set.
       begin
         logic [45:0] set_lines[$];
         logic [45:0] target = '0;
@@ -2211,7 +2311,7 @@ module mekong_sf_tb;
           single(i % 2, set_lines[i], 50 + i, OP_WRITE, txn);
         end
         target = set_lines[0];
-        for (int offset = -6; offset <= 8; offset++) begin
+        for (int offset = -6; offset <= 40; offset += offset < 8 ? 1 : 16) begin
           logic [45:0] newcomer = line_in(TRACKER_SLICE, 230);
           int          next_owner = other_core(model.owner_of(target));
           hold_line[64'(target)] = 1'b1;
@@ -2273,6 +2373,38 @@ module mekong_sf_tb;
         release_dones();
         drain(30000);
         probe(crowded);
+      end
+
+      // Case (h), replay takes the way its own entry records
+      // Counterexample "Replay blocked by the way it took over"
+      // Seven ways of the set stay busy. The owner releases the eighth, and a
+      // write of that line waits behind the WRITEBACK. Once its DONE arrives,
+      // the write must take the cleared way, which its own entry now records.
+      begin
+        logic [45:0] set_lines[$];
+        logic [8:0]  release_handle = '0;
+        int          write_txn = 0;
+        for (int i = 0; i < WAYS; i++) begin
+          set_lines.push_back(line_in(TRACKER_SLICE, 240));
+          own_line(set_lines[i], 40 + i, i % 2);
+        end
+        for (int i = 1; i < WAYS; i++) begin
+          hold_line[64'(set_lines[i])] = 1'b1;
+          single(i % 2, set_lines[i], 50 + i, OP_WRITE, txn);
+        end
+        hold_line[64'(set_lines[0])] = 1'b1;
+        single(0, set_lines[0], 40, OP_RELEASE, txn);
+        release_handle = seen[txn * 8 + int'(WRITEBACK)].handle;
+        hold_line.delete(64'(set_lines[0]));
+        enqueue(0, set_lines[0], 2, OP_WRITE, write_txn);
+        wait_accepted(0, write_txn);
+        repeat (40) @(posedge clk);
+        if (decided(0, write_txn)) fail("a write was decided while its line's WRITEBACK was open");
+        void'(send_held_done(release_handle));
+        wait_decision(0, write_txn, GRANT, d, 600);
+        hold_line.delete();
+        release_dones();
+        drain();
       end
 
       // DONE for a free entry

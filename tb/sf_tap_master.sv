@@ -29,6 +29,7 @@ module sf_tap_master (
   // Times of the last Update-DR falling edge and Capture-DR rising edge
   realtime    update_time = 0.0;
   realtime    capture_time = 0.0;
+  int         dr_shifts = 0;
 
   initial begin
     tms = 1'b1;
@@ -83,6 +84,7 @@ module sf_tap_master (
     end
     if (state == CAPTURE_DR) capture_time = $realtime;
     state = next_state(state, mode);
+    if (state == EXIT1_DR) dr_shifts++;
   endtask
 
   task automatic clock(input bit mode);
