@@ -53,7 +53,10 @@ set options [list -top $top]
 foreach box $boxes {
     lappend options -blackbox $box
 }
-read_rtl {*}$options $files
+# The tracker's 20 entries leave reads past the end of its tables, which the
+# RTL leaves undefined. Yosys's values for them keep the netlist provable
+# against the RTL.
+read_rtl -undefined yosys63 {*}$options $files
 
 # ============================================================================
 # Registers
@@ -82,7 +85,8 @@ set_layout_estimate -figures {derate 0.10}
 # ============================================================================
 
 set effort [expr {[info exists ::env(SYNTH_EFFORT)] ? $::env(SYNTH_EFFORT) : "medium"}]
-synthesize -effort $effort -stages $out/stages
+# Rewrites that eqcheck cannot prove without more hints are left out.
+synthesize -effort $effort -provable -stages $out/stages
 report_results
 report_self_check
 
