@@ -513,8 +513,11 @@ synchronizers, and the results are read only after DONE.
 
 clk enters at the south end of the spine and runs up a trunk of BUFx12f buffers to
 the middle of the spine, where it splits to the quarter points and again to the
-middle of each slice row. Each tap feeds the clk pins of the two slices of its row
-and the spine registers near them. Each slice builds its own tree. Below each tap
+middle of each slice row. Each tap feeds the clk pins of the two slices of its row.
+The spine registers beside rows 0 and 1, which hold the port logic and both decision
+arbiters, all hang on the tap of row 0, so that the paths from the arbiters'
+buffers to their output registers stay inside one tree, and those beside rows 2 and
+3 on the tap of their row (run 032). Each slice builds its own tree. Below each tap
 the tree of the top is balanced against the insertion delay of the slices, taken
 from their timing views (274 to 336 ps at SS, run 020), which gives the top
 registers and the slice port registers the same clock arrival. The macros' clock
@@ -524,7 +527,7 @@ separate early branch, which keeps their hold padding small.
 axi_clk reaches only sf_csr near the south ports, but it must arrive with clk,
 because the two clocks rise together at the ports and sf_csr trades data with clk
 registers. axi_clk therefore runs 3.24 um east of the clk trunk, through the same
-buffers and lengths of wire, to the tap of row 0. The clk tree spends about 220 ps
+buffers and lengths of wire, to the tap of the row that holds sf_csr. The clk tree spends about 220 ps
 more below its taps to reach the slices, and BUFx4f stages at the axi_clk tap make
 that up. A chain at the port alone cannot track clk from SS to FF, because the delay
 of its cells falls to 0.52 of the SS value at FF, while that of the clk path, half
@@ -710,6 +713,14 @@ before the arbiter. The arbiters belong beside the ports. During global placemen
 the spine above rows 0 and 1 takes cells only up to 10% density, which keeps the
 port logic beside the lower two rows (run 011), and the output registers of both
 arbiters are kept in a band 20 um high along the south edge of the spine (run 021).
+Both guides are lifted after global placement, because the placer keeps every cell
+outside a group out of its region, so that the clock tree and the port buffers can
+stand in the band. Every port but the lanes and the clocks meets one buffer next to
+its pin and nothing else, and a registered output that is also read inside gets a
+second buffer beside the first for those loads. The lane ports lie on the slices'
+own lane pins, where the slice places a buffer at each pin, and take no buffer at
+the top. A region for the arbiters themselves was tried and dropped (run 032): it
+pushed the rest of the port logic above it and doubled the wire length.
 
 9.3 Routing layers
 ------------------

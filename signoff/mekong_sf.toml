@@ -2,12 +2,16 @@
 # mekong_sf.toml  Sign-off configuration of the top level
 # ----------------------------------------------------------------------------
 
-include = "signoff/mekong_sf.limits.toml"
+include = ["signoff/mekong_sf.limits.toml", "signoff/mekong_sf_sources.toml"]
 design  = "designs/mekong_sf.json"
 
 # A whole run traces every port bit alone through each mode's constraints,
 # which takes the timing audits past the default time-out at this size.
 patience = 4
+
+# axi_clk is clk divided by two outside the block, rising with it, and both
+# run from the south port through matched trunks.
+related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/synth/mekong_sf/synth.v"
@@ -65,7 +69,7 @@ output_pct = [0, 50]
 
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "g_slice*/scan_in*"]
 stage  = "layout"
 reason = "the flow swaps the flops for scan flops and stitches the chains through the slices by placement"
 
@@ -112,3 +116,32 @@ reason = "the test reset asserts and releases with tck stopped, as IEEE 1149.1 a
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "scan lockup latches at the ends of chains and at clock changes"
+
+# ============================================================================
+# Unused port bits
+# ============================================================================
+
+# The CSRs are 2 bits wide at most and ignore the protection fields and the
+# upper byte strobes. The completion word's status field is ignored.
+[[allow]]
+what   = "unread_input"
+names  = ["axil_arprot", "axil_awprot", "axil_wstrb[1]", "axil_wstrb[2]",
+          "axil_wstrb[3]", "axil_wdata[2]", "axil_wdata[3]",
+          "axil_wdata[4]", "axil_wdata[5]", "axil_wdata[6]",
+          "axil_wdata[7]", "axil_wdata[8]", "axil_wdata[9]",
+          "axil_wdata[10]", "axil_wdata[11]", "axil_wdata[12]",
+          "axil_wdata[13]", "axil_wdata[14]", "axil_wdata[15]",
+          "axil_wdata[16]", "axil_wdata[17]", "axil_wdata[18]",
+          "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]",
+          "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]",
+          "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]",
+          "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]",
+          "axil_wdata[31]", "cmp_data[0]", "cmp_data[1]", "cmp_data[2]",
+          "cmp_data[3]", "cmp_data[4]", "cmp_data[5]"]
+reason = "AXI4-Lite fields and completion status bits that the interface definition marks as ignored"
+
+# Every CSR access answers OKAY or SLVERR, never EXOKAY or DECERR.
+[[allow]]
+what   = "constant_output"
+names  = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "the low bit of BRESP and RRESP is 0 for OKAY and SLVERR alike"

@@ -103,10 +103,11 @@ export TOP_V8_CUT_PITCH = 0.114
 export PDN_TCL          = $(TOP_FLOW)/pdn.tcl
 
 # Bump array over the whole block, VDD and VSS alternating
-export TOP_BUMP_PITCH   = 50.0
-export TOP_BUMP_PAD     = 16.0
-export TOP_BUMP_SOURCES = $(WORK_HOME)/power_sources.toml
-export POST_PDN_TCL     = $(TOP_FLOW)/bumps.tcl
+export TOP_BUMP_PITCH     = 50.0
+export TOP_BUMP_PAD       = 16.0
+export TOP_BUMP_SOURCES   = $(WORK_HOME)/mekong_sf_sources.toml
+export TOP_BUMP_COMMITTED = $(PROJECT_ROOT)/signoff/mekong_sf_sources.toml
+export POST_PDN_TCL       = $(TOP_FLOW)/bumps.tcl
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -131,14 +132,17 @@ export SLICE_SCAN_DESCRIPTION ?= $(PROJECT_ROOT)/build/flow/sf_slice/scan_chains
 
 export POST_FLOORPLAN_TCL            = $(TOP_FLOW)/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan.tcl
-export POST_GLOBAL_PLACE_TCL         = $(TOP_FLOW)/spine_release.tcl
+export POST_GLOBAL_PLACE_TCL         = $(TOP_FLOW)/global_place.tcl
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-# The lane ports sit on the slices' own lane pins, where no cell fits, and
-# every other port is registered, so no port gets a buffer.
+# The lane ports sit on the slices' own lane pins, where no cell fits, so
+# the flow buffers no port, and the other ports get theirs after global
+# placement (port_buffers.tcl).
 export DONT_BUFFER_PORTS      = 1
+export TOP_PORT_BUFFER        = BUFx4f_ASAP7_75t_R
+export TOP_PORT_CLOCKS        = clk axi_clk tck
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -160,10 +164,12 @@ export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Hold is repaired 10 ps past the 8 ps of uncertainty (SDC units are ps).
-# After routing only the ends that miss are padded, since padding the
-# crossings between clk and axi_clk further costs them setup.
+# After routing, setup is repaired 5 ps past its uncertainty and only the
+# ends that miss hold are padded, since padding the crossings between clk
+# and axi_clk further costs them setup.
 export HOLD_SLACK_MARGIN      = 10
 export TOP_HOLD_MARGIN        = 0
+export TOP_SETUP_MARGIN       = 5
 
 # ----------------------------------------------------------------------------
 # Routing and GDS
@@ -173,6 +179,10 @@ export TOP_HOLD_MARGIN        = 0
 export SLICE_GDS            ?= $(PROJECT_ROOT)/build/flow/sf_slice/results/asap7/sf_slice/base/6_final.gds
 export ADDITIONAL_GDS        = $(SLICE_GDS)
 
-# The clock branches are aligned once more, and hold repaired, on the
+# The clock branches are aligned once more, and setup and hold repaired, on the
 # routed and extracted wires.
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/post_route.tcl
+
+# The lane nets, joined by abutting pins alone, get wires that extraction
+# can see.
+export PRE_FINAL_REPORT_TCL  = $(TOP_FLOW)/lane_wires.tcl

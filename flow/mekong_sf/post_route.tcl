@@ -8,8 +8,8 @@
 # global routes overstate the deep trees, so the gaps are measured on the
 # extracted layout. Each branch that arrives three quarters of a stage or
 # more before its target, summed over the slow and the fast corner, gets
-# delay stages at its tap. Hold is then repaired once more, and only the
-# changed nets are routed again.
+# delay stages at its tap. Setup and hold are then repaired once more, and
+# only the changed nets are routed again.
 source [file join [file dirname [info script]] clock_align.tcl]
 
 proc extracted { } {
@@ -85,9 +85,13 @@ foreach corner { slow fast } {
     [mean_clock_arrival clk $corner] [mean_clock_arrival axi_clk $corner]]
 }
 
-# Hold
-# The stages moved whole branches, so hold is repaired on the extracted
-# wires at both corners, at the ends that miss.
+# Setup and hold
+# The stages moved whole branches, so both are repaired on the extracted
+# wires, setup first. The clk and axi_clk trees share no buffer, so a path
+# between them carries the full derate of both, and hold buffers put on such
+# a path before routing can cost it its setup. Setup repair keeps every
+# buffer, and hold is repaired at the ends that miss.
 global_route -start_incremental
+repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
 routed_again

@@ -1,9 +1,11 @@
 # ----------------------------------------------------------------------------
-# spine_release.tcl  Lift the spine's density cap after global placement
+# spine_release.tcl  Lift the spine's placement guides after global placement
 # ----------------------------------------------------------------------------
 
-# The cap guides the global placer only. The legalizer reads any blockage
-# as a keep-out and would reject the taps beneath it.
+# The density cap and the port band guide the global placer only. The
+# legalizer reads a blockage as a keep-out and would reject the taps beneath
+# it, and every placer keeps cells that belong to no group out of a region,
+# so the port buffers and the clock tree of the band could not stand in it.
 set block [ord::get_db_block]
 set lifted 0
 foreach blockage [$block getBlockages] {
@@ -12,4 +14,12 @@ foreach blockage [$block getBlockages] {
     incr lifted
   }
 }
-utl::info FLW 817 "$lifted density caps lifted."
+set released 0
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+  incr released
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+utl::info FLW 817 "$lifted density caps and $released regions lifted."

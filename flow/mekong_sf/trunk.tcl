@@ -80,11 +80,16 @@ foreach half { 0 1 } {
 
 # Taps
 # Each tap feeds the two slices of its row and the spine's sinks in the
-# band of that row. The clock tree is built below the taps only.
+# band of that row. The port logic beside the lower rows, arbiters included,
+# hangs on the lowest tap alone, so that no path inside it crosses from one
+# tap's tree to another's. The clock tree is built below the taps only.
 set counts {0 0 0 0}
 foreach iterm $sinks {
   set box [[$iterm getInst] getBBox]
   set row [expr { min(3, max(0, (([$box yMin] + [$box yMax]) / 2 - [$die yMin]) / $row_height)) }]
+  if { [[$iterm getInst] getMaster] != $slice_master && $row < $::env(TOP_PORT_ROWS) } {
+    set row 0
+  }
   $iterm connect [lindex $taps $row]
   lset counts $row [expr { [lindex $counts $row] + 1 }]
 }
