@@ -67,9 +67,11 @@ output_pct = [0, 50]
 # Scan
 # ============================================================================
 
+# The slices' scan inputs are driven by the top's chains after layout and
+# are read only while scan_en is high, so the functional compare holds them.
 [[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "g_slice*/scan_in*"]
+hold   = { scan_en = 0, "sf_slice/scan_in" = 0 }
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow swaps the flops for scan flops and stitches the chains through the slices by placement"
 
@@ -82,6 +84,18 @@ scheme = "other"
 from   = ["rst_n", "axi_rst_n"]
 modes  = ["shift", "capture"]
 reason = "test mode bypasses the reset synchronizers, and the tester holds the resets still around shift and capture"
+
+# The synchronized reset asserts with rst_n and clears these port flops
+# through their D inputs, so that no port accepts a transfer from the first
+# edge of the reset on.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_cmp_ingress.credit_q", "u_dec0_arb.out_valid_q", "u_dec0_arb.skid_valid_q",
+          "u_dec1_arb.out_valid_q", "u_dec1_arb.skid_valid_q", "u_req0_ingress.ready_q",
+          "u_req1_ingress.ready_q"]
+modes  = ["func", "bist"]
+reason = "port flops cleared through D as the reset asserts; a sample taken as it falls settles within the reset, which the interface definition holds low for 4 cycles at least"
 
 [[crossing]]
 scheme = "reset"

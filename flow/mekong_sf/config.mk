@@ -164,12 +164,13 @@ export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Hold is repaired 10 ps past the 8 ps of uncertainty (SDC units are ps).
-# After routing, setup is repaired 5 ps past its uncertainty and only the
-# ends that miss hold are padded, since padding the crossings between clk
-# and axi_clk further costs them setup.
+# After routing, setup is repaired 40 ps past its uncertainty, since the
+# flow's timing of the crossings between clk and axi_clk came out 28 ps
+# better than sign-off's (run 032), and only the ends that miss hold are
+# padded, since padding those crossings further costs them setup.
 export HOLD_SLACK_MARGIN      = 10
 export TOP_HOLD_MARGIN        = 0
-export TOP_SETUP_MARGIN       = 5
+export TOP_SETUP_MARGIN       = 40
 
 # ----------------------------------------------------------------------------
 # Routing and GDS

@@ -1,0 +1,19 @@
+name,figure,value
+sf_slice,bench_bist_cycles,2721
+sf_slice,bench_cycles,15697
+sf_slice,bench_decision_latency_cycles,10
+sf_slice,bench_slice_lookups_per_cycle,0.939
+sf_slice,bench_tap_bist_cycles,9200
+sf_slice,cell_area_um2,4753.14
+sf_slice,core_area_um2,29534.5
+sf_slice,die_area_um2,29923.1
+sf_slice,excepted_endpoints,648
+sf_slice,exceptions,14
+sf_slice,hold_slack_ns,0.008857
+sf_slice,max_delays_ns,10.937
+sf_slice,period_ns,0.937
+sf_slice,power_mw,56.8815
+sf_slice,setup_slack_ns,0.027995
+sf_slice,synth_cells,24317
+sf_slice,timed_endpoints,48800
+sf_slice,wire_length_um,452847
