@@ -2407,6 +2407,122 @@ module mekong_sf_tb;
         drain();
       end
 
+      // Case (i), request behind an eviction
+      // The victim entry is the highest free one. A read of the victim line
+      // waits behind the BACK_INV and must be woken by its DONE.
+      begin
+        logic [45:0] set_lines[$];
+        logic [45:0] newcomer = line_in(TRACKER_SLICE, 250);
+        logic [45:0] victim = '0;
+        logic [8:0]  victim_handle = '0;
+        int          read_txn = 0;
+        int          write_txn = 0;
+        for (int i = 0; i < WAYS; i++) begin
+          set_lines.push_back(line_in(TRACKER_SLICE, 250));
+          own_line(set_lines[i], 40 + i, i % 2);
+        end
+        hold_all_dones = 1'b1;
+        enqueue(0, newcomer, 62, OP_WRITE, write_txn);
+        wait_decision(0, write_txn, BACK_INV, d, 400);
+        victim        = d.line;
+        victim_handle = d.handle;
+        enqueue(1, victim, 63, OP_READ, read_txn);
+        wait_accepted(1, read_txn);
+        repeat (40) @(posedge clk);
+        if (decided(1, read_txn)) fail("a read of an evicted line was decided before the BACK_INV completed");
+        void'(send_held_done(victim_handle));
+        wait_first(1, read_txn, 400);
+        hold_all_dones = 1'b0;
+        release_dones();
+        drain();
+      end
+
+      // Case (j), only idle way of a full set, each way in turn
+      // Seven transfers hold their ways, and a write miss must evict the
+      // eighth line at once. The newcomer then stands in for it. Transfers
+      // in other sets take the low entries first, so that the set's own
+      // records sit in the middle of the tracker.
+      begin
+        logic [45:0] set_lines[$];
+        logic [45:0] fillers[$];
+        for (int i = 0; i < WAYS; i++) begin
+          set_lines.push_back(line_in(TRACKER_SLICE, 270));
+          own_line(set_lines[i], 40 + i, i % 2);
+        end
+        for (int i = 0; i < WAYS - 1; i++) begin
+          fillers.push_back(line_in(TRACKER_SLICE, 280 + i));
+          own_line(fillers[i], 50 + i, i % 2);
+        end
+        for (int k = 0; k < WAYS; k++) begin
+          logic [45:0] newcomer = line_in(TRACKER_SLICE, 270);
+          int          write_txn = 0;
+          foreach (fillers[i]) begin
+            hold_line[64'(fillers[i])] = 1'b1;
+            single(i % 2, fillers[i], other_core(model.owner_of(fillers[i])), OP_WRITE, txn);
+          end
+          for (int i = 0; i < WAYS; i++) begin
+            if (i == k) continue;
+            hold_line[64'(set_lines[i])] = 1'b1;
+            single(i % 2, set_lines[i], other_core(model.owner_of(set_lines[i])), OP_WRITE, txn);
+          end
+          enqueue(k % 2, newcomer, 61, OP_WRITE, write_txn);
+          wait_decision(k % 2, write_txn, BACK_INV, d, 400);
+          if (has_decision(k % 2, write_txn, BACK_INV) && d.line != set_lines[k]) begin
+            fail($sformatf("the write miss evicted %h, not the only idle line %h", d.line, set_lines[k]));
+          end
+          wait_decision(k % 2, write_txn, GRANT, d, 600);
+          set_lines[k] = newcomer;
+          hold_line.delete();
+          release_dones();
+          drain();
+        end
+      end
+
+      // Case (k), DONE of a tail entry that once had a successor
+      // Entries below k are held by transfers. Entry k serves line x and
+      // links a waiter in entry k+1. Both are then freed, and entry k is
+      // taken again by x as a tail while entry k+1 waits behind line 0.
+      // The DONE of entry k must not wake that waiter.
+      begin
+        logic [45:0] held[$];
+        logic [45:0] x = line_in(TRACKER_SLICE, 330);
+        for (int i = 0; i < model.tracker_entries - 2; i++) begin
+          held.push_back(line_in(TRACKER_SLICE, 340 + i));
+          enqueue(i % 2, held[i], 30 + i % 8, OP_WRITE, txn);
+        end
+        enqueue(0, x, 29, OP_WRITE, txn);
+        drain(30000);
+        for (int k = 1; k <= model.tracker_entries - 2; k++) begin
+          logic [8:0] x_handle = '0;
+          int         wait_txn = 0;
+          for (int i = 0; i < k; i++) begin
+            hold_line[64'(held[i])] = 1'b1;
+            single(i % 2, held[i], other_core(model.owner_of(held[i])), OP_WRITE, txn);
+          end
+          hold_line[64'(x)] = 1'b1;
+          single(0, x, other_core(model.owner_of(x)), OP_WRITE, txn);
+          x_handle = seen[txn * 8 + int'(SNOOP_UNIQUE)].handle;
+          enqueue(1, x, other_core(model.owner_of(x)), OP_WRITE, wait_txn);
+          wait_accepted(1, wait_txn);
+          repeat (20) @(posedge clk);
+          void'(send_held_done(x_handle));
+          wait_decision(1, wait_txn, SNOOP_UNIQUE, d, 400);
+          void'(send_held_done(d.handle));
+          repeat (20) @(posedge clk);
+          single(0, x, other_core(model.owner_of(x)), OP_WRITE, txn);
+          x_handle = seen[txn * 8 + int'(SNOOP_UNIQUE)].handle;
+          enqueue(1, held[0], other_core(model.owner_of(held[0])), OP_WRITE, wait_txn);
+          wait_accepted(1, wait_txn);
+          repeat (20) @(posedge clk);
+          void'(send_held_done(x_handle));
+          repeat (60) @(posedge clk);
+          if (decided(1, wait_txn)) fail("a waiter was woken by the DONE of another line's entry");
+          hold_line.delete();
+          release_dones();
+          drain();
+        end
+      end
+
       // DONE for a free entry
       send_completion(CMP_DONE, {3'(TRACKER_SLICE), 6'd7}, 0);
       drain();
@@ -2670,6 +2786,60 @@ module mekong_sf_tb;
                          errors_after));
         end
       end
+
+      // Sets that differ in one address bit of a bank
+      // Lines with equal tags fill set 256 + 2^p of bank 1. Their twins sit in
+      // set 256, whose macro address differs only in bit p, so every twin
+      // must miss.
+      for (int position = 0; position < 8; position++) begin
+        logic [45:0] lines[$];
+        logic [45:0] twins[$];
+        int          home = 256 | (1 << position);
+        int          twin = 256;
+        for (int i = 0; i < WAYS; i++) begin
+          logic [45:0] bits = random_bits();
+          lines.push_back(make_line(bits, position % SLICES, home));
+          twins.push_back(make_line(bits, position % SLICES, twin));
+          enqueue(i % 2, lines[i], 8 + i, OP_WRITE, txn);
+        end
+        drain(30000);
+        foreach (twins[i]) enqueue(i % 2, twins[i], 8 + i, OP_READ, txn);
+        drain();
+        probe(lines);
+      end
+
+      // Replay against an update of its set
+      // Lines a and b share a macro word. A write to a waits behind a
+      // transfer, and a write to b is timed against that transfer's DONE, so
+      // that the replay meets b's update in each stage and in the write queue.
+      begin
+        logic [45:0] a = line_in(4, 290);
+        logic [45:0] b = line_in(4, 290);
+        logic [8:0]  a_handle = '0;
+        logic [45:0] pair[$];
+        own_line(a, 3);
+        own_line(b, 5);
+        for (int offset = -12; offset <= 12; offset++) begin
+          int replay_txn = 0;
+          int update_txn = 0;
+          hold_line[64'(a)] = 1'b1;
+          single(0, a, other_core(model.owner_of(a)), OP_WRITE, txn);
+          a_handle = seen[txn * 8 + int'(SNOOP_UNIQUE)].handle;
+          enqueue(0, a, other_core(model.owner_of(a)), OP_WRITE, replay_txn);
+          wait_accepted(0, replay_txn);
+          repeat (20) @(posedge clk);
+          hold_line.delete();
+          enqueue(1, b, other_core(model.owner_of(b)), OP_WRITE, update_txn, 12);
+          repeat (12 + offset) @(posedge clk);
+          void'(send_held_done(a_handle));
+          wait_first(0, replay_txn, 400);
+          wait_first(1, update_txn, 400);
+          drain();
+        end
+        pair.push_back(a);
+        pair.push_back(b);
+        probe(pair);
+      end
       check_counters();
     endtask
 
@@ -2706,7 +2876,7 @@ module mekong_sf_tb;
       "bist":         max_cycles = 120000;
       "resets":       max_cycles = 30000;
       "csr":          max_cycles = 30000;
-      "tracker":      max_cycles = 40000;
+      "tracker":      max_cycles = 50000;
       "backpressure": max_cycles = 30000;
       "ordering":     max_cycles = 20000;
       default: begin
