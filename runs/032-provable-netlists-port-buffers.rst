@@ -77,7 +77,7 @@ slice hold WNS, worst corner        +9.6 ps          +8.9 ps (FF)
 slice static IR, VDD                0.234%           0.16%
 slice RTL-to-netlist proof          no answer        pass, 22 s
 top cells at synthesis              39,702           40,453
-top setup WNS, SS                   -131.5 ps        -20.9 ps
+top setup WNS, SS                   -131.5 ps        -9.1 ps
 top hold WNS, worst corner          +9.0 ps          +6.0 ps (FF)
 top ports without a buffer          2,331            2,304 (lanes)
 ==================================  ===============  ===============
@@ -117,6 +117,39 @@ routing and after routing, because the same crossing carries the opposite
 derates in its hold check at FF. Whether hold at FF needs all of them was
 not measured. Hold is met at every corner (+6.0 ps at FF).
 
+A timing run of its own at FF then showed at least 165 ps of hold on every
+path from the error-clear flag. The four hold buffers right behind the flag
+came from global routing, before the clocks were aligned, so the stage after
+routing now takes such chains off the CSR's axi_clk flags before its setup
+and hold repair (``unpad_crossing_flags`` in ``post_route.tcl``), and the
+hold repair pads again any end that misses::
+
+  [INFO FLW-0867] 4 hold buffers taken off the crossing flags.
+  fail setup/func/SS: -0.009148 ns (at least 0), u_csr.err_clear_axi_q$_SDFF_PP0_/QN
+       to u_csr.err_set_log_q[6]$_SDFFE_PP0P_/D; 2 of 25135 endpoints miss, by 0.01227 ns in all
+
+The two remaining paths carry about 300 ps of repeaters to error log
+registers that stand far from their logic.
+
+The project's own checks (``make checks``) ran on the layouts before this
+last step. All passed but the IR scaling, which needs whole sign-off
+reports of both levels:
+
+=============  ===============================================================
+Check          Result
+=============  ===============================================================
+scan-shift     slice 8 chains of 635 to 636 flops, top 4 chains of 12,635 to
+               12,636, all shift as described
+reset-x        11 control outputs known from cycle 8 of reset, RTL, synthesized
+               and layout netlists
+flat-timing    16 setup and hold results met, worst hold 3.0 ps (func, FF)
+port-clocks    top clk spread 18.6 ps at SS and 17.1 ps at FF (limit 30 ps)
+slvt           slice 1.7%, top 0.0% (limit 28%)
+utilization    slice 54.6% (target 54% +- 4)
+chains         within 0.10% of the mean, 5 lockup latches at the top
+ir-scaling     could not run: no whole top report
+=============  ===============================================================
+
 Hold at global route needed 7,804 buffers, against 376 in run 031, almost
 all on the paths from the slices into the arbiters' buffers. Those paths
 now cross from a slice row's tap to the tap of row 0, which is the price of
@@ -126,4 +159,7 @@ keeping the arbiters on one tree.
 ==============
 
 No whole run of the top was made. Its DRC, which took about a minute a
-window over 577 windows in run 023, was not run on this layout.
+window over 577 windows in run 023, was not run on this layout. The top's
+gate-level simulation, power, IR, clocks and timing audits ran with
+``--only`` on the layout before the last step; their verdicts are in section
+5 where they finished.

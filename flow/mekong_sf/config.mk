@@ -171,6 +171,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
 export TOP_HOLD_MARGIN        = 0
 export TOP_SETUP_MARGIN       = 40
+export TOP_UNPAD_REGISTERS    = u_csr.*_axi_q*
 
 # ----------------------------------------------------------------------------
 # Routing and GDS

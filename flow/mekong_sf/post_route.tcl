@@ -28,6 +28,48 @@ proc routed_again { } {
   extracted
 }
 
+proc unpad_crossing_flags { } {
+  # Removes the chains of hold buffers that hang alone on the outputs of
+  # the CSR's axi_clk flags into the clk domain. Hold repair at global
+  # routing, before the clocks were aligned, padded them, and after
+  # alignment they keep over 160 ps of hold at FF (run 032) while they miss
+  # setup at SS. The hold repair that follows pads again any end that
+  # misses.
+  set padding {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match $::env(TOP_UNPAD_REGISTERS) [$inst getName]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isOutputSignal] || [$iterm getNet] == "NULL" } {
+        continue
+      }
+      set net [$iterm getNet]
+      while { 1 } {
+        set loads {}
+        foreach load [$net getITerms] {
+          if { [$load isInputSignal] } {
+            lappend loads $load
+          }
+        }
+        if { [llength $loads] != 1 } {
+          break
+        }
+        set next [[lindex $loads 0] getInst]
+        if { ![string match hold* [$next getName]] } {
+          break
+        }
+        lappend padding [$next getName]
+        set net [[$next findITerm Y] getNet]
+      }
+    }
+  }
+  utl::info FLW 867 "[llength $padding] hold buffers taken off the crossing flags."
+  if { [llength $padding] } {
+    remove_buffers {*}$padding
+  }
+}
+
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
@@ -92,6 +134,7 @@ foreach corner { slow fast } {
 # a path before routing can cost it its setup. Setup repair keeps every
 # buffer, and hold is repaired at the ends that miss.
 global_route -start_incremental
+unpad_crossing_flags
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
 routed_again
