@@ -15,8 +15,9 @@ with a failing case, and the plan, now the mekong-sf specification, was changed 
 stated. Rows DR-14 to DR-17 come from a second reading of the tracker and reset
 rules. Rows DR-18 to DR-27 are findings of the design work since, from the testbench
 (DR-18 to DR-20), the constraints and the top placement (DR-21 and DR-22), synthesis
-(DR-23) and the protocol models (DR-24 to DR-27). A bench run is named by its +test
-argument, and the models run with ``make model``.
+(DR-23) and the protocol models (DR-24 to DR-27), and rows DR-28 to DR-33 from the
+layout and sign-off runs. A bench run is named by its +test argument, and the models
+run with ``make model``.
 
 =====  ====================================================  ========  ==================================================  ========================================
 Id     Failing case                                          Severity  Fix, or reason for none                             Covered by
@@ -144,6 +145,26 @@ DR-28  The clear of the event counters left an axi_clk       moderate  The clear
        register for all 1,536 counter flops in one clk                 domain before it fans out, one cycle later          slack check of the next top layout
        cycle, and the routed top missed setup by 23.9 ps               (commit a982586).
        on 30 of them (run 030).
+DR-29  The tracker's 20 entries leave reads past the end of  moderate  Synthesis takes Yosys's values for such reads and   eq-slice in CI, which passes in 22 s
+       its tables, whose value the RTL leaves open, and the            only rewrites that the proof can follow (run 032).
+       proof of the slice RTL against its netlist ended
+       with no answer after 25 minutes (CI of run 031).
+DR-30  The arbiters' buffers and their output registers      serious   The spine registers beside rows 0 and 1 hang on     sign-off slack of the top, run 032
+       hung on the taps of two slice rows, and the path                one tap (run 032). The hold padding of the slice-
+       between them missed setup by 131.5 ps on 331                    to-buffer paths grew from 376 to 7,804 buffers.
+       endpoints (run 031).
+DR-31  The AXI4-Lite error-clear flag crosses from axi_clk   moderate  The hold padding of the CSR's axi_clk flags is      sign-off slack of the top, open in
+       to clk with the full derate of both trees, and hold             taken off after routing and repaired again where    signoff/pending
+       buffers from global routing cost it 144 ps of setup             needed. 9.1 ps remain on 2 endpoints.
+       (run 032).
+DR-32  The port flops that the synchronized rst_n clears     minor     None in the RTL. The assertion settles within the   sign-off crossings of the top
+       through their D inputs take the reset's assertion as            four cycles that the interface definition requires
+       an asynchronous input (sign-off crossings, run 032).            of rst_n, and the crossing is listed with that
+                                                                       reason.
+DR-33  The 2,304 lane ports of the top lie on the slices'    moderate  Open. Cell rows between the die edge and the        sign-off electrical and parasitics, open
+       lane pins, with no buffer and no wire of the top's              abutted slices at the south and north edges would   in signoff/pending
+       own, and fail sign-off's port-buffer and parasitics             take the buffers.
+       checks (run 032).
 =====  ====================================================  ========  ==================================================  ========================================
 
 2. Points not shown
