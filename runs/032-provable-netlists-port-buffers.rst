@@ -76,6 +76,7 @@ slice setup WNS, SS                 +37.1 ps         +28.0 ps
 slice hold WNS, worst corner        +9.6 ps          +8.9 ps (FF)
 slice static IR, VDD                0.234%           0.16%
 slice RTL-to-netlist proof          no answer        pass, 22 s
+slice whole sign-off                FAIL (run 003)   PASS
 top cells at synthesis              39,702           40,453
 top setup WNS, SS                   -131.5 ps        -9.1 ps
 top hold WNS, worst corner          +9.0 ps          +6.0 ps (FF)
@@ -95,6 +96,15 @@ Its verdict was FAIL, also on pending rows of seven checks that it found
 passing (rtl, gatesim, sdc, constrained, exceptions, clocks, record). Those
 rows are gone, and ``runs/signoff.csv`` holds the run's figures. DRC ran on
 63 of the slice's 312 windows, as the check draws them.
+
+New bench cases (commit 65ddb25) then caught 28 of 30 mutants of the
+slice's draw and 19 of 20 in control logic. A second whole run of the same
+layout, with the pending list of the slice empty, passed (4 jobs, 87
+minutes)::
+
+  PASS  mutants      2 of 2 items passed, 4697 s
+  PASS  sdc          39 of 39 items passed, 5182 s
+  SIGNOFF PASS sf_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 At the top, slack, electrical, parasitics, structure, crossings and
 equivalence ran on the layout with ``--only``. Structure, crossings and
@@ -161,5 +171,9 @@ keeping the arbiters on one tree.
 No whole run of the top was made. Its DRC, which took about a minute a
 window over 577 windows in run 023, was not run on this layout. The top's
 gate-level simulation, power, IR, clocks and timing audits ran with
-``--only`` on the layout before the last step; their verdicts are in section
-5 where they finished.
+``--only`` on the layout before the last step: lock, design, size,
+placement, grid, rtl, gatesim (18 of 18), lvs, macros, corners, power and
+routing passed, and IR measured 1.16% on VDD and 1.24% on VSS at the bump
+feed points (estimates, on the slices' and macros' Liberty power). The timing
+audits of the top (sdc, constrained, exceptions, clocks) had not finished
+when this record was written.
