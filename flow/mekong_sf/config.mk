@@ -167,11 +167,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # After routing, setup is repaired 40 ps past its uncertainty, since the
 # flow's timing of the crossings between clk and axi_clk came out 28 ps
 # better than sign-off's (run 032), and only the ends that miss hold are
-# padded, since padding those crossings further costs them setup.
+# padded, since padding those crossings further costs them setup. The
+# alignment after routing sets axi_clk 25 ps ahead of clk (post_route.tcl).
 export HOLD_SLACK_MARGIN      = 10
 export TOP_HOLD_MARGIN        = 0
 export TOP_SETUP_MARGIN       = 40
 export TOP_UNPAD_REGISTERS    = u_csr.*_axi_q*
+export TOP_AXI_LEAD           = 25
 
 # ----------------------------------------------------------------------------
 # Routing and GDS

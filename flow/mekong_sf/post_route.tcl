@@ -86,7 +86,10 @@ foreach corner { slow fast } {
 
 # Gaps
 # The latest row sets the target of the taps. axi_clk follows the mean of
-# the clk registers, which the rows carry as they stand now.
+# the clk registers, which the rows carry as they stand now, less a lead.
+# Sign-off's extraction puts more delay on the axi_clk chain than on the clk
+# tree (run 032: 95 against 66 ps more at the CSR), so axi_clk is aligned
+# TOP_AXI_LEAD ahead of clk at each corner.
 set arrivals [lmap row { 0 1 2 3 } { expr { [row_arrival $row slow] + [row_arrival $row fast] } }]
 set latest [tcl::mathfunc::max {*}$arrivals]
 set gaps {}
@@ -102,7 +105,7 @@ foreach inst [$block getInsts] {
   }
 }
 lappend gaps axi $chain_end [expr { [mean_clock_arrival clk slow] + [mean_clock_arrival clk fast] \
-  - [mean_clock_arrival axi_clk slow] - [mean_clock_arrival axi_clk fast] }]
+  - [mean_clock_arrival axi_clk slow] - [mean_clock_arrival axi_clk fast] - 2 * $::env(TOP_AXI_LEAD) }]
 
 # Stages
 # The first stage at a tap drives the whole tree below it and costs more
