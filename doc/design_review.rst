@@ -153,10 +153,10 @@ DR-30  The arbiters' buffers and their output registers      serious   The spine
        hung on the taps of two slice rows, and the path                one tap (run 032). The hold padding of the slice-
        between them missed setup by 131.5 ps on 331                    to-buffer paths grew from 376 to 7,804 buffers.
        endpoints (run 031).
-DR-31  The AXI4-Lite error-clear flag crosses from axi_clk   moderate  The hold padding of the CSR's axi_clk flags is      sign-off slack of the top, open in
-       to clk with the full derate of both trees, and hold             taken off after routing and repaired again where    signoff/pending
-       buffers from global routing cost it 144 ps of setup             needed. 9.1 ps remain on 2 endpoints.
-       (run 032).
+DR-31  The AXI4-Lite error-clear flag crosses from axi_clk   moderate  The hold padding of the CSR's axi_clk flags is      sign-off slack of the top, run 032
+       to clk with the full derate of both trees, and hold             taken off after routing and repaired again where
+       buffers from global routing cost it 144 ps of setup             needed, and axi_clk is aligned 25 ps ahead of clk,
+       (run 032).                                                      which sign-off's extraction needs (run 032).
 DR-32  The port flops that the synchronized rst_n clears     minor     None in the RTL. The assertion settles within the   sign-off crossings of the top
        through their D inputs take the reset's assertion as            four cycles that the interface definition requires
        an asynchronous input (sign-off crossings, run 032).            of rst_n, and the crossing is listed with that

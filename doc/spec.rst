@@ -536,7 +536,9 @@ of it wire, falls only to 0.60 (run 020).
 After detailed routing the arrival at every slice clock pin and the mean arrival of
 the clk and axi_clk registers are measured on the extracted wires, and BUFx4f stages
 are added at the taps and at the end of the axi_clk chain to bring them in line (run
-022). tck reaches sf_tap and the segment of each slice.
+022). axi_clk is brought 25 ps ahead of the mean of the clk registers at each corner,
+because sign-off's extraction puts more delay on the axi_clk chain than on the clk
+tree, and the CSR's crossings from axi_clk to clk need it (run 032). tck reaches sf_tap and the segment of each slice.
 
 7.3 Resets
 ----------

@@ -78,8 +78,8 @@ slice static IR, VDD                0.234%           0.16%
 slice RTL-to-netlist proof          no answer        pass, 22 s
 slice whole sign-off                FAIL (run 003)   PASS
 top cells at synthesis              39,702           40,453
-top setup WNS, SS                   -131.5 ps        -9.1 ps
-top hold WNS, worst corner          +9.0 ps          +6.0 ps (FF)
+top setup WNS, SS                   -131.5 ps        +4.6 ps
+top hold WNS, worst corner          +9.0 ps          +2.7 ps (FF)
 top ports without a buffer          2,331            2,304 (lanes)
 ==================================  ===============  ===============
 
@@ -138,8 +138,17 @@ hold repair pads again any end that misses::
   fail setup/func/SS: -0.009148 ns (at least 0), u_csr.err_clear_axi_q$_SDFF_PP0_/QN
        to u_csr.err_set_log_q[6]$_SDFFE_PP0P_/D; 2 of 25135 endpoints miss, by 0.01227 ns in all
 
-The two remaining paths carry about 300 ps of repeaters to error log
-registers that stand far from their logic.
+A timing run of the same layout at SS, with the flow's constraints and
+extraction, read these two paths 32 ps positive. Against it, sign-off's
+extraction put 95 ps more on the axi_clk chain to the error-clear flag and
+66 ps more on the clk tree to the error logs, so the flow's alignment of the
+two clocks left axi_clk late in sign-off's terms. The alignment after
+routing now sets axi_clk 25 ps ahead of clk at each corner
+(``TOP_AXI_LEAD``), which gave 34 ps at SS and 30 ps at FF, and sign-off
+then read the top met in every mode and corner::
+
+  [INFO FLW-0866] Mean arrival at slow: clk 855.1 ps, axi_clk 820.7 ps.
+  figures: period_ns=0.937 setup_slack_ns=0.004563 hold_slack_ns=0.00266
 
 The project's own checks (``make checks``) ran on the layouts before this
 last step. All passed but the IR scaling, which needs whole sign-off
@@ -171,7 +180,7 @@ keeping the arbiters on one tree.
 No whole run of the top was made. Its DRC, which took about a minute a
 window over 577 windows in run 023, was not run on this layout. The top's
 gate-level simulation, power, IR, clocks and timing audits ran with
-``--only`` on the layout before the last step: lock, design, size,
+``--only`` on the layout before the last two steps: lock, design, size,
 placement, grid, rtl, gatesim (18 of 18), lvs, macros, corners, power and
 routing passed, and IR measured 1.16% on VDD and 1.24% on VSS at the bump
 feed points (estimates, on the slices' and macros' Liberty power). The timing
