@@ -79,7 +79,7 @@ slice RTL-to-netlist proof          no answer        pass, 22 s
 slice whole sign-off                FAIL (run 003)   PASS
 top cells at synthesis              39,702           40,453
 top setup WNS, SS                   -131.5 ps        +4.6 ps
-top hold WNS, worst corner          +9.0 ps          +2.7 ps (FF)
+top hold WNS, worst corner          +9.0 ps          +7.6 ps (FF)
 top ports without a buffer          2,331            2,304 (lanes)
 ==================================  ===============  ===============
 
@@ -150,8 +150,22 @@ then read the top met in every mode and corner::
   [INFO FLW-0866] Mean arrival at slow: clk 855.1 ps, axi_clk 820.7 ps.
   figures: period_ns=0.937 setup_slack_ns=0.004563 hold_slack_ns=0.00266
 
-The project's own checks (``make checks``) ran on the layouts before this
-last step. All passed but the IR scaling, which needs whole sign-off
+The project's flat timing across the hierarchy then read hold 1.2 ps short
+at FF on ``dec0_ready`` into ``u_dec0_arb.out_data_q[67]``, a port path
+that the slice views alone show 2.7 ps positive. The last hold repair after
+routing now pads 5 ps past the uncertainty (``TOP_HOLD_MARGIN``), which
+inserted 61 buffers at 32 ends. That layout is the final one of this run::
+
+  PASS  slack        84 of 84 items passed, 865 s
+  figures: period_ns=0.937 setup_slack_ns=0.004563 hold_slack_ns=0.007612
+  PASS flat-timing: 16 setup and hold results met, worst hold func FF 3.0 ps
+  PASS port-clocks: ... top clk SS insertion 784 ps, spread 18.6 ps ...
+
+Electrical and parasitics ran on the layout before this last step and fail
+only on the lane ports (24 of 25 and 0 of 3 items).
+
+The project's own checks (``make checks``) ran on the layouts before the
+last three steps, and flat timing and port clocks again on the final one. All passed but the IR scaling, which needs whole sign-off
 reports of both levels:
 
 =============  ===============================================================
@@ -180,7 +194,7 @@ keeping the arbiters on one tree.
 No whole run of the top was made. Its DRC, which took about a minute a
 window over 577 windows in run 023, was not run on this layout. The top's
 gate-level simulation, power, IR, clocks and timing audits ran with
-``--only`` on the layout before the last two steps: lock, design, size,
+``--only`` on the layout before the last three steps: lock, design, size,
 placement, grid, rtl, gatesim (18 of 18), lvs, macros, corners, power and
 routing passed, and IR measured 1.16% on VDD and 1.24% on VSS at the bump
 feed points (estimates, on the slices' and macros' Liberty power). The timing

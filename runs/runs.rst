@@ -28,5 +28,5 @@ Run  Level      Stage      WNS ps  TNS ps    Hold ps  Overflow                  
 031  sf_slice   routed     +37.1   0         +9.6     --                         0    4,891 um2 cells, 38,175 cells
 031  mekong_sf  routed     -131.5  -16,360   +9.0     --                         0    8,118 um2 cells, 65,752 cells
 032  sf_slice   sign-off   +28.0   0         +8.9     --                         0    4,753 um2 cells, 37,417 cells, PASS
-032  mekong_sf  routed     +4.6    0         +2.7     --                         0    74,074 cells
+032  mekong_sf  routed     +4.6    0         +7.6     --                         0    74,074 cells
 ===  =========  =========  ======  ========  =======  =========================  ===  ===============================

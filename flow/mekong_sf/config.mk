@@ -166,11 +166,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Hold is repaired 10 ps past the 8 ps of uncertainty (SDC units are ps).
 # After routing, setup is repaired 40 ps past its uncertainty, since the
 # flow's timing of the crossings between clk and axi_clk came out 28 ps
-# better than sign-off's (run 032), and only the ends that miss hold are
-# padded, since padding those crossings further costs them setup. The
-# alignment after routing sets axi_clk 25 ps ahead of clk (post_route.tcl).
+# better than sign-off's (run 032), and hold only 5 ps past it, since
+# padding those crossings further costs them setup. The 5 ps cover the
+# port paths that flat timing across the hierarchy reads worse than the
+# slice views do (1.2 ps short without them, run 032). The alignment after
+# routing sets axi_clk 25 ps ahead of clk (post_route.tcl).
 export HOLD_SLACK_MARGIN      = 10
-export TOP_HOLD_MARGIN        = 0
+export TOP_HOLD_MARGIN        = 5
 export TOP_SETUP_MARGIN       = 40
 export TOP_UNPAD_REGISTERS    = u_csr.*_axi_q*
 export TOP_AXI_LEAD           = 25
