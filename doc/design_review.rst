@@ -192,10 +192,8 @@ fail stand in tb/pending with their cause. The models run with ``make model``, a
 model/murphi/README.rst records that both pass at their sizes and that each
 counterexample named above appears when its fix is switched off.
 
-The placement and routing records carry the figures of DR-13 and DR-22. No whole
-sign-off run has passed at either level, and no run record yet carries the sign-off
-checks named in DR-07, DR-10, DR-11, DR-13 and DR-21 to DR-23. The early sign-off
-runs of records 001 and 012 passed their lock, placement, sdc, constrained and
-exceptions checks. The cut of the SI paths of DR-21 is applied in the placement
-reports of the top (run 011) but not yet in the sign-off constraints, and the
-stronger lane outputs of DR-22 are not yet in a slice run.
+The placement and routing records carry the figures of DR-13 and DR-22. The slice's
+whole sign-off run of record 032 passed, so the slice-level rows that name a sign-off
+check are covered by it. The top has no whole sign-off run. Its slack, electrical,
+parasitics, structure, crossings and equivalence checks ran with ``--only`` in
+records 031 and 032, which give the status of DR-30 to DR-33.
