@@ -32,10 +32,12 @@ export LAYER_PARASITICS_FILE = $(TOP_FLOW)/setrc.tcl
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Two columns of four slices with the spine between them. Rows abut, so
+# Two columns of four slices with the spine between them, and a strip of
+# cell rows along the south and north edges for the lane port buffers. Rows
+# abut, so
 #
 #   width  = 2 x slice width + spine
-#   height = 4 x slice height
+#   height = 4 x slice height + 2 x strip
 #
 # The spine is the nearest whole number of sites to 50 um that also puts
 # the mirrored east column's lane pins on the M5 tracks (outline.py).
@@ -43,8 +45,17 @@ export TOP_SPINE_NOMINAL = 50.0
 export TOP_SITE_WIDTH    = 0.054
 export TOP_M5_TRACKS     = 0.012 0.048
 
+# The strip is 21 rows high, and its 4 rows next to the slices are left
+# out, so that the lane wires can turn under the strip's M5 straps to reach
+# the slices' pins. The 1,152 lane buffers of each edge fill about 12% of
+# the other 17. It is the lowest height for which each strip also holds a
+# pair of M6 straps outside that halo, at the 5.4 um strap pitch from the
+# die's south edge.
+export TOP_LANE_STRIP    = 5.67
+export TOP_LANE_HALO     = 1.08
+
 TOP_OUTLINE := $(shell python3 $(TOP_FLOW)/outline.py $(TOP_SLICE_LEF) \
-  $(TOP_SPINE_NOMINAL) $(TOP_SITE_WIDTH) $(TOP_M5_TRACKS) 2>/dev/null)
+  $(TOP_SPINE_NOMINAL) $(TOP_SITE_WIDTH) $(TOP_M5_TRACKS) $(TOP_LANE_STRIP) 2>/dev/null)
 ifeq ($(words $(TOP_OUTLINE)),3)
 export TOP_SPINE         = $(word 1,$(TOP_OUTLINE))
 export DIE_AREA          = 0 0 $(word 2,$(TOP_OUTLINE)) $(word 3,$(TOP_OUTLINE))
@@ -57,7 +68,7 @@ endif
 # rows, so that the slices' pins on M4 and M6 have room to turn north.
 export TOP_CHANNEL       = 4.32
 export MACRO_ROWS_HALO_X = $(TOP_CHANNEL)
-export MACRO_ROWS_HALO_Y = 0
+export MACRO_ROWS_HALO_Y = $(TOP_LANE_HALO)
 
 export TOP_SLICE_MASTER  = sf_slice
 export TOP_SLICE_PATTERN = g_slice\[([0-7])\]\.u_slice
@@ -81,6 +92,10 @@ export TOP_UPPER_DENSITY = 10
 # The decision ports' own registers stay in a band along the south edge.
 export TOP_PORT_BAND      = 20.0
 export TOP_PORT_REGISTERS = u_dec?_arb.out_data_q* u_dec?_arb.out_valid_q* u_dec?_arb.skid_valid_q*
+
+# Lane ports on the die edges, beside the slices' lane pins
+export TOP_LANE_PORT_LAYER  = M3
+export TOP_LANE_PORT_LENGTH = 0.084
 
 # Ports other than the lanes: vertical pin layers on the south edge
 export TOP_PORT_LAYERS   = M3 M5
@@ -137,9 +152,9 @@ export POST_GLOBAL_PLACE_TCL         = $(TOP_FLOW)/global_place.tcl
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-# The lane ports sit on the slices' own lane pins, where no cell fits, so
-# the flow buffers no port, and the other ports get theirs after global
-# placement (port_buffers.tcl).
+# Every port but the clocks gets one buffer beside its pin after global
+# placement (port_buffers.tcl), the lane ports in the strips. The flow's own
+# port buffering is off, because it would place them anywhere.
 export DONT_BUFFER_PORTS      = 1
 export TOP_PORT_BUFFER        = BUFx4f_ASAP7_75t_R
 export TOP_PORT_CLOCKS        = clk axi_clk tck
@@ -174,7 +189,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
 export TOP_HOLD_MARGIN        = 5
 export TOP_SETUP_MARGIN       = 40
-export TOP_UNPAD_REGISTERS    = u_csr.*_axi_q*
 export TOP_AXI_LEAD           = 25
 
 # ----------------------------------------------------------------------------
@@ -189,6 +203,6 @@ export ADDITIONAL_GDS        = $(SLICE_GDS)
 # routed and extracted wires.
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/post_route.tcl
 
-# The lane nets, joined by abutting pins alone, get wires that extraction
-# can see.
+# The lane nets between stacked slices, joined by abutting pins alone, get
+# wires that extraction can see.
 export PRE_FINAL_REPORT_TCL  = $(TOP_FLOW)/lane_wires.tcl

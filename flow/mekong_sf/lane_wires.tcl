@@ -5,9 +5,8 @@
 # A lane net between two stacked slices joins them by pins that touch, so
 # the router leaves it without wire and extraction finds no parasitics on
 # it. Each such net gets one straight wire inside its pins, on their layer,
-# across the line where they meet. A lane net that ends at a port keeps
-# none, because the port's pin lies inside the slice's pin, and the
-# extractor stops on a wire over a port pin inside a block pin (ODB-0420).
+# across the line where they meet. The lane nets at the die edges run
+# through the strips' port buffers and are routed as usual.
 set block [ord::get_db_block]
 set slice_master [[ord::get_db] findMaster $::env(TOP_SLICE_MASTER)]
 set count 0

@@ -29,7 +29,11 @@ add_pdn_connect -grid block -layers {M8 M9} -cut_pitch $::env(TOP_V8_CUT_PITCH)
 # Slice grid
 # The slices' supply pins are their M6 straps, which the M7 straps reach
 # through V6. The halo keeps the spine's own M5 and M6 straps a channel
-# away from the slice edge.
+# away from the slice's east and west edges. Along the south and north
+# edges it is shorter, so that the strips keep a pair of M6 straps, and
+# the M5 straps there end short of the lane pins.
+set channel $::env(TOP_CHANNEL)
+set lane_halo $::env(TOP_LANE_HALO)
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells $::env(TOP_SLICE_MASTER) \
-  -halo [lrepeat 4 $::env(TOP_CHANNEL)]
+  -halo [list $channel $lane_halo $channel $lane_halo]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $::env(TOP_V6_CUT_PITCH)

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# pins.tcl  Lane ports on the slices, other ports under the spine
+# pins.tcl  Lane ports by the slices, other ports under the spine
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -8,10 +8,18 @@ set die [$block getDieArea]
 set master [[ord::get_db] findMaster $::env(TOP_SLICE_MASTER)]
 
 # Lane ports
-# Each lane port lies on the slice pin that its net reaches, with the same
-# layer and shape: lane_*_in under the south row, lane_*_out over the north.
-# Its net is kept as it is, because the port has no room for a cell.
+# Each lane port lies on the die edge straight below (lane_*_in) or above
+# (lane_*_out) the slice pin that its net reaches, on the nearest M3 track.
+# M3 carries no supply strap in the strips, so every port keeps its slice
+# pin's place in the order. The port meets a buffer in the strip
+# (port_buffers.tcl).
+set lane_layer [[[ord::get_db] getTech] findLayer $::env(TOP_LANE_PORT_LAYER)]
+set lane_grid [$block findTrackGrid $lane_layer]
+lassign [$lane_grid getGridPatternX 0] track_origin track_count track_step
+set lane_width [$lane_layer getWidth]
+set lane_length [expr { round($::env(TOP_LANE_PORT_LENGTH) * $dbu) }]
 set lane_ports {}
+set lane_tracks {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if { ![string match lane_* $name] } {
@@ -21,26 +29,28 @@ foreach bterm [$block getBTerms] {
   if { [llength $iterms] != 1 || [[[lindex $iterms 0] getInst] getMaster] != $master } {
     utl::error FLW 811 "Lane port $name does not reach exactly one slice pin."
   }
-  set slice_pin [lindex $iterms 0]
-  set box [$slice_pin getBBox]
-  set edge [expr { [$bterm getIoType] == "INPUT" ? [$die yMin] : [$die yMax] }]
-  if { [$box yMin] > $edge || [$box yMax] < $edge } {
-    utl::error FLW 812 "Lane port $name: slice pin [[$slice_pin getInst] getName]/[[$slice_pin getMTerm] getName]\
-      does not touch the die edge."
+  set box [[lindex $iterms 0] getBBox]
+  set middle [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set track [expr { round(double($middle - $track_origin) / $track_step) }]
+  set x [expr { $track_origin + $track * $track_step }]
+  set edge [expr { [$bterm getIoType] == "INPUT" ? "south" : "north" }]
+  if { [dict exists $lane_tracks $edge $track] } {
+    utl::error FLW 812 "Lane ports $name and [dict get $lane_tracks $edge $track] share an $::env(TOP_LANE_PORT_LAYER) track."
   }
-  set layer [[[lindex [[lindex [[$slice_pin getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] getName]
-  place_pin -pin_name $name -layer $layer \
-    -location [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] \
-      [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]] \
-    -pin_size [list [expr { double([$box dx]) / $dbu }] [expr { double([$box dy]) / $dbu }]]
+  dict set lane_tracks $edge $track $name
+  set y [expr { $edge == "south" ? [$die yMin] + $lane_length / 2 : [$die yMax] - $lane_length / 2 }]
+  place_pin -pin_name $name -layer $::env(TOP_LANE_PORT_LAYER) \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+    -pin_size [list [expr { double($lane_width) / $dbu }] [expr { double($lane_length) / $dbu }]]
   set port_box [$bterm getBBox]
-  if { [$port_box xMin] != [$box xMin] || [$port_box xMax] != [$box xMax] } {
-    utl::error FLW 819 "Lane port $name landed off its slice pin."
+  if { [$port_box xMin] + [$port_box xMax] != 2 * $x
+       || ($edge == "south" && [$port_box yMin] != [$die yMin])
+       || ($edge == "north" && [$port_box yMax] != [$die yMax]) } {
+    utl::error FLW 819 "Lane port $name landed off its place on the $edge edge."
   }
-  [$bterm getNet] setDoNotTouch 1
   lappend lane_ports $name
 }
-utl::info FLW 813 "[llength $lane_ports] lane ports placed on the slices' lane pins."
+utl::info FLW 813 "[llength $lane_ports] lane ports placed on the die edges below and above the slices."
 
 # Spine edge
 set spine_low [expr { [$die xMin] + [$master getWidth] }]

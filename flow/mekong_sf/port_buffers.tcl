@@ -1,12 +1,12 @@
 # ----------------------------------------------------------------------------
-# port_buffers.tcl  Buffers at the south ports
+# port_buffers.tcl  Buffers at the ports
 # ----------------------------------------------------------------------------
 
-# The flow's own port buffering is off, because it would also buffer the lane
-# ports, which lie on the slices' lane pins where no cell fits. Every other
-# port that switches gets one buffer here, next to its pin, and nothing else
-# on the port's net. The net between port and buffer is kept from repair, so
-# that no later step removes the buffer or hangs logic on the port.
+# Every port that switches, the clocks aside, gets one buffer next to its
+# pin and nothing else on the port's net: the south ports in the spine, the
+# lane ports in the strips along the south and north edges. The net between
+# port and buffer is kept from repair, so that no later step removes the
+# buffer or hangs logic on the port.
 set buffer_cell $::env(TOP_PORT_BUFFER)
 set clocks $::env(TOP_PORT_CLOCKS)
 set ::dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -14,8 +14,12 @@ set ::dbu [[ord::get_db_block] getDbUnitsPerMicron]
 proc port_place { name } {
   # A point one micron inside the die from the port's pin
   set box [[[ord::get_db_block] findBTerm $name] getBBox]
-  list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $::dbu }] \
-    [expr { [$box yMax] / double($::dbu) + 1.0 }]
+  set die [[ord::get_db_block] getDieArea]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $::dbu }]
+  if { [$box yMax] == [$die yMax] } {
+    return [list $x [expr { [$box yMin] / double($::dbu) - 1.0 }]]
+  }
+  list $x [expr { [$box yMax] / double($::dbu) + 1.0 }]
 }
 
 proc port_pins { port } {
@@ -32,7 +36,7 @@ set inputs 0
 set outputs 0
 foreach port [get_ports *] {
   set name [get_full_name $port]
-  if { [string match lane_* $name] || [lsearch -exact $clocks $name] >= 0
+  if { [lsearch -exact $clocks $name] >= 0
        || [llength [get_nets -quiet -of_objects $port]] == 0 } {
     continue
   }
@@ -73,5 +77,18 @@ foreach port [get_ports *] {
     incr outputs
   }
   set_dont_touch [get_nets -of_objects $port]
+
+  # The lane buffer's other net, to the slice pin, is kept as well. Hold at
+  # the lane outputs rests on the slices' clock-to-output, and the global
+  # route's estimate of the spine's deep tree reads it about 100 ps short of
+  # extraction (run 032), which would pad all 1,152 lane outputs.
+  if { [string match lane_* $name] } {
+    foreach pin [get_pins -of_objects [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port]]]] {
+      set net [get_nets -quiet -of_objects $pin]
+      if { $net != "" } {
+        set_dont_touch $net
+      }
+    }
+  }
 }
 utl::info FLW 880 "Port buffers on $inputs inputs and $outputs outputs."

@@ -28,45 +28,27 @@ proc routed_again { } {
   extracted
 }
 
-proc unpad_crossing_flags { } {
-  # Removes the chains of hold buffers that hang alone on the outputs of
-  # the CSR's axi_clk flags into the clk domain. Hold repair at global
-  # routing, before the clocks were aligned, padded them, and after
-  # alignment they keep over 160 ps of hold at FF (run 032) while they miss
-  # setup at SS. The hold repair that follows pads again any end that
+proc unpad_setup_misses { } {
+  # Takes the hold buffers off every path that misses setup after the
+  # alignment. Hold repair at global routing padded them on estimated wires,
+  # which read the deep spine trees far later than extraction does: after
+  # routing, spine registers behind seven such buffers kept 179 ps of hold
+  # at FF while their paths missed setup by 117 ps (run 033). The hold
+  # repair that follows pads again, on extracted wires, every end that
   # misses.
-  set padding {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { ![string match $::env(TOP_UNPAD_REGISTERS) [$inst getName]] } {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if { ![$iterm isOutputSignal] || [$iterm getNet] == "NULL" } {
-        continue
-      }
-      set net [$iterm getNet]
-      while { 1 } {
-        set loads {}
-        foreach load [$net getITerms] {
-          if { [$load isInputSignal] } {
-            lappend loads $load
-          }
-        }
-        if { [llength $loads] != 1 } {
-          break
-        }
-        set next [[lindex $loads 0] getInst]
-        if { ![string match hold* [$next getName]] } {
-          break
-        }
-        lappend padding [$next getName]
-        set net [[$next findITerm Y] getNet]
+  set padding [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 10 -slack_max 0] {
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if { $cell != "" && [string match hold* [get_full_name $cell]] } {
+        dict set padding [get_full_name $cell] 1
       }
     }
   }
-  utl::info FLW 867 "[llength $padding] hold buffers taken off the crossing flags."
-  if { [llength $padding] } {
-    remove_buffers {*}$padding
+  utl::info FLW 867 "[dict size $padding] hold buffers taken off the paths that miss setup."
+  if { [dict size $padding] } {
+    remove_buffers {*}[dict keys $padding]
   }
 }
 
@@ -137,7 +119,7 @@ foreach corner { slow fast } {
 # a path before routing can cost it its setup. Setup repair keeps every
 # buffer, and hold is repaired at the ends that miss.
 global_route -start_incremental
-unpad_crossing_flags
+unpad_setup_misses
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
 routed_again

@@ -27,14 +27,16 @@ if { [lsort -integer [dict keys $slices]] != {0 1 2 3 4 5 6 7} } {
 
 # Outline
 # The die must be two slice widths and the spine wide, and four slice
-# heights tall, so that the columns fill it and the rows abut.
+# heights and the two lane strips tall, so that the columns fill it and the
+# rows abut.
 set width [$master getWidth]
 set height [$master getHeight]
 set spine [expr { round($::env(TOP_SPINE) * $dbu) }]
-if { [$die dx] != 2 * $width + $spine || [$die dy] != 4 * $height } {
-  utl::error FLW 804 [format "Die %.3f x %.3f um does not fit slices of %.3f x %.3f um and a %.3f um spine." \
+set strip [expr { round($::env(TOP_LANE_STRIP) * $dbu) }]
+if { [$die dx] != 2 * $width + $spine || [$die dy] != 4 * $height + 2 * $strip } {
+  utl::error FLW 804 [format "Die %.3f x %.3f um does not fit slices of %.3f x %.3f um, a %.3f um spine and %.3f um strips." \
     [expr { double([$die dx]) / $dbu }] [expr { double([$die dy]) / $dbu }] \
-    [expr { double($width) / $dbu }] [expr { double($height) / $dbu }] $::env(TOP_SPINE)]
+    [expr { double($width) / $dbu }] [expr { double($height) / $dbu }] $::env(TOP_SPINE) $::env(TOP_LANE_STRIP)]
 }
 
 # Columns and rows
@@ -44,7 +46,7 @@ dict for { number inst } $slices {
   set column [expr { $number % 2 }]
   set row [expr { $number / 2 }]
   set x [expr { [$die xMin] + $column * ($width + $spine) }]
-  set y [expr { [$die yMin] + $row * $height }]
+  set y [expr { [$die yMin] + $strip + $row * $height }]
   set orient [expr { $column == 0 ? "R0" : "MY" }]
   place_macro -macro_name [$inst getName] -exact \
     -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \

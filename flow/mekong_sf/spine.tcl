@@ -14,7 +14,7 @@ set master [[ord::get_db] findMaster $::env(TOP_SLICE_MASTER)]
 
 set spine_low [expr { [$die xMin] + [$master getWidth] }]
 set spine_high [expr { $spine_low + round($::env(TOP_SPINE) * $dbu) }]
-set cap_low [expr { [$die yMin] + $::env(TOP_PORT_ROWS) * [$master getHeight] }]
+set cap_low [expr { [$die yMin] + round($::env(TOP_LANE_STRIP) * $dbu) + $::env(TOP_PORT_ROWS) * [$master getHeight] }]
 create_blockage -max_density $::env(TOP_UPPER_DENSITY) -region [list \
   [expr { double($spine_low) / $dbu }] [expr { double($cap_low) / $dbu }] \
   [expr { double($spine_high) / $dbu }] [expr { double([$die yMax]) / $dbu }]]

@@ -48,6 +48,7 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set slice_master [[ord::get_db] findMaster $::env(TOP_SLICE_MASTER)]
 set row_height [$slice_master getHeight]
+set row_base [expr { [$die yMin] + round($::env(TOP_LANE_STRIP) * $dbu) }]
 set x_middle [expr { [$die xMin] + [$slice_master getWidth] + round($::env(TOP_SPINE) * $dbu) / 2 }]
 
 # Sinks of clk
@@ -66,14 +67,14 @@ foreach iterm $sinks {
 # long wire.
 set y_port [expr { [$die yMin] }]
 set root_net [trunk_buffer clk_trunk_0 $root_net $x_middle $y_port]
-set middle [trunk_run clk_trunk $root_net $x_middle $y_port [expr { [$die yMin] + 2 * $row_height }]]
+set middle [trunk_run clk_trunk $root_net $x_middle $y_port [expr { $row_base + 2 * $row_height }]]
 set taps {}
 foreach half { 0 1 } {
-  set y_quarter [expr { [$die yMin] + (2 * $half + 1) * $row_height }]
-  set quarter [trunk_run clk_trunk_q$half $middle $x_middle [expr { [$die yMin] + 2 * $row_height }] $y_quarter]
+  set y_quarter [expr { $row_base + (2 * $half + 1) * $row_height }]
+  set quarter [trunk_run clk_trunk_q$half $middle $x_middle [expr { $row_base + 2 * $row_height }] $y_quarter]
   foreach side { 0 1 } {
     set row [expr { 2 * $half + $side }]
-    set y_tap [expr { [$die yMin] + $row * $row_height + $row_height / 2 }]
+    set y_tap [expr { $row_base + $row * $row_height + $row_height / 2 }]
     lappend taps [trunk_run clk_tap$row $quarter $x_middle $y_quarter $y_tap]
   }
 }
@@ -86,7 +87,7 @@ foreach half { 0 1 } {
 set counts {0 0 0 0}
 foreach iterm $sinks {
   set box [[$iterm getInst] getBBox]
-  set row [expr { min(3, max(0, (([$box yMin] + [$box yMax]) / 2 - [$die yMin]) / $row_height)) }]
+  set row [expr { min(3, max(0, (([$box yMin] + [$box yMax]) / 2 - $row_base) / $row_height)) }]
   if { [[$iterm getInst] getMaster] != $slice_master && $row < $::env(TOP_PORT_ROWS) } {
     set row 0
   }
@@ -105,15 +106,15 @@ set axi_sinks [$axi_net getITerms]
 set y_sum 0
 foreach iterm $axi_sinks {
   set box [[$iterm getInst] getBBox]
-  set y_sum [expr { $y_sum + ([$box yMin] + [$box yMax]) / 2 - [$die yMin] }]
+  set y_sum [expr { $y_sum + ([$box yMin] + [$box yMax]) / 2 - $row_base }]
   $iterm disconnect
 }
 set axi_row [expr { min(3, max(0, $y_sum / [llength $axi_sinks] / $row_height)) }]
 set half [expr { $axi_row / 2 }]
 set x_axi [expr { $x_middle + round($::env(TOP_AXI_TRUNK_OFFSET) * $dbu) }]
-set y_middle [expr { [$die yMin] + 2 * $row_height }]
-set y_quarter [expr { [$die yMin] + (2 * $half + 1) * $row_height }]
-set y_tap [expr { [$die yMin] + $axi_row * $row_height + $row_height / 2 }]
+set y_middle [expr { $row_base + 2 * $row_height }]
+set y_quarter [expr { $row_base + (2 * $half + 1) * $row_height }]
+set y_tap [expr { $row_base + $axi_row * $row_height + $row_height / 2 }]
 set net [trunk_buffer axi_trunk_0 $axi_net $x_axi $y_port]
 set net [trunk_run axi_trunk $net $x_axi $y_port $y_middle]
 set net [trunk_run axi_trunk_q$half $net $x_axi $y_middle $y_quarter]
