@@ -9,7 +9,7 @@ mekong-sf integration notes
 1. Block at the boundary
 ========================
 
-mekong-sf is a hard block of 308.232 x 926.640 um (run 010), placed once in each
+mekong-sf is a hard block of 308.232 x 937.980 um (run 033), placed once in each
 memory quadrant. Its outline and internal floorplan are given in section 9 of the
 mekong-sf specification, and its ports, decisions and registers in the mekong-sf
 interface definition. All ports except the mesh lanes sit on the south edge within
@@ -62,12 +62,12 @@ lane_e_out equal their inputs delayed by 4 cycles. The lanes have no valid bit, 
 reset and no stall.
 
 The slices of a column abut and their lane pins match in x, and the lanes need no
-top-level wiring between rows. The lane pins of the block lie on M5 at the same x on
+top-level wiring between rows. The lane ports of the block lie on M3 at the same x on
 the south and north edges, spread evenly over the width of each column. A
 neighboring block on the mesh channel abuts or routes to them at those x positions.
-The input and output budget is 420 ps at both edges. Each lane port lies on the lane
-pin of a slice in the bottom or top row, so a lane output is driven by that slice's
-lane flop with no cell of the top in between.
+The input and output budget is 420 ps at both edges. Each lane port meets one buffer
+in a strip of cell rows along its edge, between the die edge and the slices. A lane
+output is driven by that buffer from the lane flop of a slice in the top row.
 
 5. Power bumps and grid
 =======================

@@ -657,24 +657,29 @@ and 144.1 um, within the middle band.
 
 The top is two columns of four slices around a spine. The right column is mirrored
 about the y axis so that its pins face the spine. Stacked slices abut, so their lane
-pins meet and the block has no channel between rows. The placement of run 010 is
-given below.
+pins meet and the block has no channel between rows. A strip of cell rows 5.67 um
+high runs along the south and north edges, below and above the columns, and holds
+the lane port buffers (run 033). The placement is given below.
 
 =====  ======  ===  ================  ===========
 Slice  Column  Row  Origin (um)       Orientation
 =====  ======  ===  ================  ===========
-0      west    0    0, 0              R0
-1      east    0    179.064, 0        MY
-2      west    1    0, 231.660        R0
-3      east    1    179.064, 231.660  MY
-4      west    2    0, 463.320        R0
-5      east    2    179.064, 463.320  MY
-6      west    3    0, 694.980        R0
-7      east    3    179.064, 694.980  MY
+0      west    0    0, 5.670          R0
+1      east    0    179.064, 5.670    MY
+2      west    1    0, 237.330        R0
+3      east    1    179.064, 237.330  MY
+4      west    2    0, 468.990        R0
+5      east    2    179.064, 468.990  MY
+6      west    3    0, 700.650        R0
+7      east    3    179.064, 700.650  MY
 =====  ======  ===  ================  ===========
 
-The die is 2 x 129.168 + 49.896 = 308.232 um wide and 4 x 231.660 = 926.640 um tall.
-The spine is the whole number of 0.054 um sites nearest 50 um that puts the lane
+The die is 2 x 129.168 + 49.896 = 308.232 um wide and 4 x 231.660 + 2 x 5.670 =
+937.980 um tall. The strip is the lowest height of whole rows that keeps one pair of
+M6 straps in each strip at the 5.4 um strap pitch, clear of the 1.08 um band next to
+the slices where neither rows nor straps stand. In that band the lane wires turn
+under the strip's M5 straps to reach the slices' pins. The 1,152 lane buffers of
+each edge fill about 12% of the strip's rows. The spine is the whole number of 0.054 um sites nearest 50 um that puts the lane
 pins of the mirrored east column on the M5 tracks of the top. Its cell rows stand
 4.32 um clear of each slice, which leaves a channel well within the 12 um limit and
 41.256 um of rows. The spine holds all top logic, 7,140 um2 of placed cells in
@@ -717,11 +722,14 @@ port logic beside the lower two rows (run 011), and the output registers of both
 arbiters are kept in a band 20 um high along the south edge of the spine (run 021).
 Both guides are lifted after global placement, because the placer keeps every cell
 outside a group out of its region, so that the clock tree and the port buffers can
-stand in the band. Every port but the lanes and the clocks meets one buffer next to
-its pin and nothing else, and a registered output that is also read inside gets a
-second buffer beside the first for those loads. The lane ports lie on the slices'
-own lane pins, where the slice places a buffer at each pin, and take no buffer at
-the top. A region for the arbiters themselves was tried and dropped (run 032): it
+stand in the band. Every port but the clocks meets one buffer next to its pin and
+nothing else, and a registered output that is also read inside gets a second buffer
+beside the first for those loads. The lane ports lie on M3 on the die edges, each at
+the x of the slice pin that it serves, and their buffers stand in the strips. The
+nets on both sides of a lane buffer are kept from repair. Hold at the lane outputs
+rests on the slices' clock-to-output, which the global route's estimate reads about
+100 ps short of sign-off for the deep tree of the spine (run 032), so the repair
+would pad every lane output. A region for the arbiters themselves was tried and dropped (run 032): it
 pushed the rest of the port logic above it and doubled the wire length.
 
 9.3 Routing layers
