@@ -54,12 +54,17 @@ export TOP_M5_TRACKS     = 0.012 0.048
 export TOP_LANE_STRIP    = 5.67
 export TOP_LANE_HALO     = 1.08
 
+# The core stops one row short of the north edge. A rail on the die edge
+# got no via from the strip's M5 straps, and the cells of that row read
+# 272 mV of drop on VSS (run 033).
+export TOP_ROW_HEIGHT    = 0.27
+
 TOP_OUTLINE := $(shell python3 $(TOP_FLOW)/outline.py $(TOP_SLICE_LEF) \
-  $(TOP_SPINE_NOMINAL) $(TOP_SITE_WIDTH) $(TOP_M5_TRACKS) $(TOP_LANE_STRIP) 2>/dev/null)
-ifeq ($(words $(TOP_OUTLINE)),3)
+  $(TOP_SPINE_NOMINAL) $(TOP_SITE_WIDTH) $(TOP_M5_TRACKS) $(TOP_LANE_STRIP) $(TOP_ROW_HEIGHT) 2>/dev/null)
+ifeq ($(words $(TOP_OUTLINE)),4)
 export TOP_SPINE         = $(word 1,$(TOP_OUTLINE))
 export DIE_AREA          = 0 0 $(word 2,$(TOP_OUTLINE)) $(word 3,$(TOP_OUTLINE))
-export CORE_AREA         = $(DIE_AREA)
+export CORE_AREA         = 0 0 $(word 2,$(TOP_OUTLINE)) $(word 4,$(TOP_OUTLINE))
 else
 $(warning No top outline, since $(TOP_SLICE_LEF) gives no slice size.)
 endif
@@ -105,14 +110,19 @@ export TOP_PORT_MARGIN   = 2.0
 # Power grid
 # ----------------------------------------------------------------------------
 # Straps: width, spacing, pitch, offset (um). M5 and M6 exist in the spine
-# only, since the slices block them. M7 crosses the slices' M6 straps, and
-# M8 and M9 carry the bump current. M9 pairs repeat well inside a pad width,
-# so every pad covers a strap of its own net.
-export TOP_M5_STRAPS    = 0.12  0.072 5.4  2.7
-export TOP_M6_STRAPS    = 0.288 0.096 5.4  2.7
-export TOP_M7_STRAPS    = 0.544 4.856 10.8 2.7
-export TOP_M8_STRAPS    = 1.6   3.8   10.8 2.7
-export TOP_M9_STRAPS    = 1.6   3.8   10.8 2.7
+# and the strips only, since the slices block them. M7 crosses the slices'
+# M6 straps, and M8 and M9 carry the bump current. M9 pairs repeat well
+# inside a pad width, so every pad covers a strap of its own net. Sign-off
+# draws each slice's 57 mW from one node of its grid, where the straps of
+# run 032 dropped 2.5% (run 033). Over the slices M7 therefore runs at twice
+# the block's density, and M8 everywhere, at the widest strap whose 1 um
+# spacing the rules allow, which brings that node to about 1.2%.
+export TOP_M5_STRAPS       = 0.12  0.072 5.4  2.7
+export TOP_M6_STRAPS       = 0.288 0.096 5.4  2.7
+export TOP_M7_STRAPS       = 0.544 4.856 10.8 2.7
+export TOP_SLICE_M7_STRAPS = 0.544 2.156 5.4  2.7
+export TOP_M8_STRAPS       = 1.7   1.0   5.4  2.7
+export TOP_M9_STRAPS       = 1.6   3.8   10.8 2.7
 export TOP_V6_CUT_PITCH = 0.078
 export TOP_V8_CUT_PITCH = 0.114
 export PDN_TCL          = $(TOP_FLOW)/pdn.tcl
@@ -190,6 +200,13 @@ export HOLD_SLACK_MARGIN      = 10
 export TOP_HOLD_MARGIN        = 5
 export TOP_SETUP_MARGIN       = 40
 export TOP_AXI_LEAD           = 25
+export TOP_HOLD_BRANCH_CELL   = HB1xp67_ASAP7_75t_R
+
+# A hold buffer on a short branch after routing goes only where the paths
+# through that pin keep 55 ps of setup at SS: 31 ps for the buffer itself
+# and about 20 ps by which the flow reads the port paths better than
+# sign-off does (run 033).
+export TOP_HOLD_BRANCH_SETUP  = 55
 
 # ----------------------------------------------------------------------------
 # Routing and GDS

@@ -5,7 +5,7 @@
 import re
 import sys
 
-lef, spine_nominal, site, track_offset, track_pitch, strip = sys.argv[1:7]
+lef, spine_nominal, site, track_offset, track_pitch, strip, row = sys.argv[1:8]
 
 # Integer nanometres, so the grid tests are exact
 def nm(value):
@@ -16,7 +16,7 @@ with open(lef) as handle:
 if size is None:
     sys.exit(f"outline.py: no SIZE in {lef}")
 width, height = nm(size.group(1)), nm(size.group(2))
-site, track_offset, track_pitch, strip = nm(site), nm(track_offset), nm(track_pitch), nm(strip)
+site, track_offset, track_pitch, strip, row = nm(site), nm(track_offset), nm(track_pitch), nm(strip), nm(row)
 
 # The spine is a whole number of sites, so the east column starts on the
 # site grid. It must also put the mirrored east slices' M5 lane pins on the
@@ -31,4 +31,5 @@ for sites in range(1, 4 * nm(spine_nominal) // site):
 if best is None:
     sys.exit("outline.py: no spine width puts the east lanes on track")
 
-print(f"{best / 1000:.3f} {(2 * width + best) / 1000:.3f} {(4 * height + 2 * strip) / 1000:.3f}")
+die_height = 4 * height + 2 * strip
+print(f"{best / 1000:.3f} {(2 * width + best) / 1000:.3f} {die_height / 1000:.3f} {(die_height - row) / 1000:.3f}")

@@ -36,4 +36,11 @@ set channel $::env(TOP_CHANNEL)
 set lane_halo $::env(TOP_LANE_HALO)
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells $::env(TOP_SLICE_MASTER) \
   -halo [list $channel $lane_halo $channel $lane_halo]
+
+# Each slice draws its current through the grid above it, so the slices
+# get M7 straps of their own, at twice the block's density, in place of the
+# block's there.
+lassign $::env(TOP_SLICE_M7_STRAPS) width spacing pitch offset
+add_pdn_stripe -grid slices -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $::env(TOP_V6_CUT_PITCH)
+add_pdn_connect -grid slices -layers {M7 M8}

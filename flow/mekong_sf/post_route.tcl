@@ -11,6 +11,7 @@
 # delay stages at its tap. Setup and hold are then repaired once more, and
 # only the changed nets are routed again.
 source [file join [file dirname [info script]] clock_align.tcl]
+source [file join [file dirname [info script]] port_references.tcl]
 
 proc extracted { } {
   set spef $::env(RESULTS_DIR)/5_2_align.spef
@@ -30,7 +31,8 @@ proc routed_again { } {
 
 proc unpad_setup_misses { } {
   # Takes the hold buffers off every path that misses setup after the
-  # alignment. Hold repair at global routing padded them on estimated wires,
+  # alignment, or keeps less than the setup repair's margin. Hold repair at
+  # global routing padded them on estimated wires,
   # which read the deep spine trees far later than extraction does: after
   # routing, spine registers behind seven such buffers kept 179 ps of hold
   # at FF while their paths missed setup by 117 ps (run 033). The hold
@@ -38,7 +40,7 @@ proc unpad_setup_misses { } {
   # misses.
   set padding [dict create]
   foreach path [find_timing_paths -path_delay max -group_path_count 100000 \
-                  -endpoint_path_count 10 -slack_max 0] {
+                  -endpoint_path_count 10 -slack_max $::env(TOP_SETUP_MARGIN)] {
     foreach point [get_property $path points] {
       set cell [get_cells -quiet -of_objects [get_property $point pin]]
       if { $cell != "" && [string match hold* [get_full_name $cell]] } {
@@ -50,6 +52,40 @@ proc unpad_setup_misses { } {
   if { [dict size $padding] } {
     remove_buffers {*}[dict keys $padding]
   }
+}
+
+proc pad_hold_branches { margin } {
+  # Hold repair buffers the net into an end, which can cost the end's
+  # other inputs their setup. On the dec*_ready paths into the decision
+  # registers, the short branch keeps over 70 ps of setup at SS while the
+  # register's other inputs keep 20 (run 033), and the repair gave up. Each
+  # end that still misses hold at FF gets a buffer on the input pin nearest
+  # to it whose paths keep TOP_HOLD_BRANCH_SETUP at SS.
+  set cell [get_lib_cells */$::env(TOP_HOLD_BRANCH_CELL)]
+  set padded 0
+  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max $margin] {
+    set points [get_property $path points]
+    for { set index [expr { [llength $points] - 1 }] } { $index > 0 } { incr index -1 } {
+      set pin [get_property [lindex $points $index] pin]
+      if { [get_property $pin direction] != "input" || [get_cells -quiet -of_objects $pin] == "" } {
+        continue
+      }
+      set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+      if { $net != "NULL" && [$net isDoNotTouch] } {
+        continue
+      }
+      set setup [lindex [find_timing_paths -path_delay max -corner slow -through $pin] 0]
+      if { $setup != "" && [get_property $setup slack] > $::env(TOP_HOLD_BRANCH_SETUP) } {
+        insert_buffer -load_pins $pin -buffer_cell $cell \
+          -buffer_name hold_branch -net_name hold_branch_net
+        incr padded
+        break
+      }
+    }
+  }
+  utl::info FLW 868 "$padded hold buffers put on short branches."
+  return $padded
 }
 
 set block [ord::get_db_block]
@@ -114,12 +150,20 @@ foreach corner { slow fast } {
 
 # Setup and hold
 # The stages moved whole branches, so both are repaired on the extracted
-# wires, setup first. The clk and axi_clk trees share no buffer, so a path
-# between them carries the full derate of both, and hold buffers put on such
-# a path before routing can cost it its setup. Setup repair keeps every
-# buffer, and hold is repaired at the ends that miss.
+# wires, setup first, with the port budgets counted as sign-off counts them.
+# The clk and axi_clk trees share no buffer, so a path between them carries
+# the full derate of both, and hold buffers put on such a path before
+# routing can cost it its setup. Setup repair keeps every buffer, and hold
+# is repaired at the ends that miss.
 global_route -start_incremental
+read_port_references $::env(TOP_SDC) $::env(TOP_PORT_CLOCKS)
 unpad_setup_misses
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
 routed_again
+global_route -start_incremental
+if { [pad_hold_branches $::env(TOP_HOLD_MARGIN)] } {
+  routed_again
+} else {
+  global_route -end_incremental
+}
