@@ -15,7 +15,7 @@ with a failing case, and the plan, now the mekong-sf specification, was changed 
 stated. Rows DR-14 to DR-17 come from a second reading of the tracker and reset
 rules. Rows DR-18 to DR-27 are findings of the design work since, from the testbench
 (DR-18 to DR-20), the constraints and the top placement (DR-21 and DR-22), synthesis
-(DR-23) and the protocol models (DR-24 to DR-27), and rows DR-28 to DR-33 from the
+(DR-23) and the protocol models (DR-24 to DR-27), and rows DR-28 to DR-35 from the
 layout and sign-off runs. A bench run is named by its +test argument, and the models
 run with ``make model``.
 
@@ -149,22 +149,32 @@ DR-29  The tracker's 20 entries leave reads past the end of  moderate  Synthesis
        its tables, whose value the RTL leaves open, and the            only rewrites that the proof can follow (run 032).
        proof of the slice RTL against its netlist ended
        with no answer after 25 minutes (CI of run 031).
-DR-30  The arbiters' buffers and their output registers      serious   The spine registers beside rows 0 and 1 hang on     sign-off slack of the top, run 032
+DR-30  The arbiters' buffers and their output registers      serious   The spine registers beside rows 0 and 1 hang on     sign-off slack of the top, runs 032 and 033
        hung on the taps of two slice rows, and the path                one tap (run 032). The hold padding of the slice-
        between them missed setup by 131.5 ps on 331                    to-buffer paths grew from 376 to 7,804 buffers.
        endpoints (run 031).
-DR-31  The AXI4-Lite error-clear flag crosses from axi_clk   moderate  The hold padding of the CSR's axi_clk flags is      sign-off slack of the top, run 032
-       to clk with the full derate of both trees, and hold             taken off after routing and repaired again where
-       buffers from global routing cost it 144 ps of setup             needed, and axi_clk is aligned 25 ps ahead of clk,
-       (run 032).                                                      which sign-off's extraction needs (run 032).
+DR-31  The AXI4-Lite error-clear flag crosses from axi_clk   moderate  The hold padding of every path short of setup       sign-off slack of the top, runs 032 and 033
+       to clk with the full derate of both trees, and hold             after routing, these flags' paths among them, is
+       buffers from global routing cost it 144 ps of setup             taken off and repaired again where needed (run
+       (run 032).                                                      033), and axi_clk is aligned 25 ps ahead of clk,
+                                                                       which sign-off's extraction needs (run 032).
 DR-32  The port flops that the synchronized rst_n clears     minor     None in the RTL. The assertion settles within the   sign-off crossings of the top
        through their D inputs take the reset's assertion as            four cycles that the interface definition requires
        an asynchronous input (sign-off crossings, run 032).            of rst_n, and the crossing is listed with that
                                                                        reason.
-DR-33  The 2,304 lane ports of the top lie on the slices'    moderate  Open. Cell rows between the die edge and the        sign-off electrical and parasitics, open
-       lane pins, with no buffer and no wire of the top's              abutted slices at the south and north edges would   in signoff/pending
-       own, and fail sign-off's port-buffer and parasitics             take the buffers.
+DR-33  The 2,304 lane ports of the top lie on the slices'    moderate  Cell strips along the south and north edges hold    sign-off electrical and parasitics of
+       lane pins, with no buffer and no wire of the top's              a buffer for every lane port, and the lane ports    the top, run 033
+       own, and fail sign-off's port-buffer and parasitics             move onto the die edges (run 033).
        checks (run 032).
+DR-34  Sign-off draws each slice's 57 mW from one node of    serious   M7 over the slices at twice the block's density,    sign-off ir of the top, run 033
+       its grid, and the top's grid dropped 2.54% on VDD               M8 at the widest strap the spacing rules allow at
+       and 2.76% on VSS there, against 2.0% (run 033).                 twice the density, and the core one row short of
+                                                                       the north edge, whose rail had no via.
+DR-35  With both corners loaded the flow times the port      moderate  After routing, the port budgets are read with the   sign-off slack of the top, run 033
+       budgets from one register, 42 to 48 ps off each                 register nearest each corner's mean, the setup
+       corner's mean, and the dec*_ready ends missed hold              bound at SS and the hold bound at FF, and hold
+       at FF by 11.2 ps in sign-off while the flow read                buffers go on the short branch where the repair
+       them met (run 033).                                             cannot.
 =====  ====================================================  ========  ==================================================  ========================================
 
 2. Points not shown
@@ -194,6 +204,7 @@ counterexample named above appears when its fix is switched off.
 
 The placement and routing records carry the figures of DR-13 and DR-22. The slice's
 whole sign-off run of record 032 passed, so the slice-level rows that name a sign-off
-check are covered by it. The top has no whole sign-off run. Its slack, electrical,
-parasitics, structure, crossings and equivalence checks ran with ``--only`` in
-records 031 and 032, which give the status of DR-30 to DR-33.
+check are covered by it. The top's whole sign-off run of record 033 judged the layout
+before that record's last flow changes, and passed structure, crossings and
+equivalence. Slack, electrical, parasitics and IR pass on the final layout of record
+033 with ``--only`` runs, which give the status of DR-30, DR-31 and DR-33 to DR-35.

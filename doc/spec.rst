@@ -573,6 +573,25 @@ top    M8     horizontal  straps
 top    M9     vertical    straps fed from the bumps
 =====  =====  ==========  ====================================================
 
+The straps of the top are listed below (widths and pitches in um; a pitch holds one
+strap of each net).
+
+=====  =====  =====  ======================================================
+Layer  Width  Pitch  Where
+=====  =====  =====  ======================================================
+M5     0.12   5.4    spine and lane strips
+M6     0.288  5.4    spine and lane strips
+M7     0.544  10.8   spine, channels and strips
+M7     0.544  5.4    over the slices, in place of the 10.8 um straps
+M8     1.7    5.4    whole block, 1.0 um apart, the least that the rules
+                     allow next to a strap of that width
+M9     1.6    10.8   whole block, under the bumps
+=====  =====  =====  ======================================================
+
+Sign-off draws each slice's power from one node of the top's grid over the slice, so
+the M7 and M8 straps above the slices carry all of it. With M7 at 10.8 um and M8 at
+1.6 um and 10.8 um, that node dropped 2.54% on VDD and 2.76% on VSS (run 033).
+
 The bumps form one array at 50 um pitch across the block, with VDD and VSS
 alternating along each row and column. The outline of section 9.2 holds 6 x 18 = 108
 bumps, 54 of each net. Each bump connects to the M9 straps of its net under its pad.
@@ -679,7 +698,8 @@ The die is 2 x 129.168 + 49.896 = 308.232 um wide and 4 x 231.660 + 2 x 5.670 =
 M6 straps in each strip at the 5.4 um strap pitch, clear of the 1.08 um band next to
 the slices where neither rows nor straps stand. In that band the lane wires turn
 under the strip's M5 straps to reach the slices' pins. The 1,152 lane buffers of
-each edge fill about 12% of the strip's rows. The spine is the whole number of 0.054 um sites nearest 50 um that puts the lane
+each edge fill about 12% of the strip's rows. The core ends one row below the north
+edge, because a rail on the die edge receives no via from the strip's straps. The spine is the whole number of 0.054 um sites nearest 50 um that puts the lane
 pins of the mirrored east column on the M5 tracks of the top. Its cell rows stand
 4.32 um clear of each slice, which leaves a channel well within the 12 um limit and
 41.256 um of rows. The spine holds all top logic, 7,140 um2 of placed cells in

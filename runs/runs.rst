@@ -29,4 +29,6 @@ Run  Level      Stage      WNS ps  TNS ps    Hold ps  Overflow                  
 031  mekong_sf  routed     -131.5  -16,360   +9.0     --                         0    8,118 um2 cells, 65,752 cells
 032  sf_slice   sign-off   +28.0   0         +8.9     --                         0    4,753 um2 cells, 37,417 cells, PASS
 032  mekong_sf  routed     +4.6    0         +7.6     --                         0    74,074 cells
+033  mekong_sf  sign-off   -15.5   -207      -11.2    --                         0    8,759 um2 cells, 76,262 cells
+033  mekong_sf  routed     +5.8    0         +2.9     --                         0    76,043 cells, IR 1.65%
 ===  =========  =========  ======  ========  =======  =========================  ===  ===============================
