@@ -169,6 +169,24 @@ parasitics (3 of 3) and IR (2 of 2) checks pass::
   PASS  ir           2 of 2 items passed, 2342 s
   figures: period_ns=0.937 setup_slack_ns=0.005759 hold_slack_ns=0.002885
 
+The same layout passed lock, design, size, placement, structure, crossings,
+equivalence, grid, bench, RTL and gate-level simulation (18 of 18), macros,
+power, corners, LVS, routing and IR in a second ``--only`` run. With that
+run's report, the IR drop scaled to 1.25 times full lookup is 0.207% in the
+slice and 2.186% at the top, 2.394% together against 3.0%. The project's
+other checks (``make checks``) passed six of eight on the final layout::
+
+  PASS tap-bist: 8 slices started, DONE and PASS read through the TAP in 9157 core cycles (3 polls), limit 40000
+  FAIL flat-timing: 4 of 16 negative (hold func FF -4.9 ps; hold shift FF -4.9 ps; hold capture FF -4.9 ps)
+  FAIL port-clocks: top clk FF 30.4 ps from the mean at u_reset.distributor_rst_n$_DFF_P_, limit 30.0
+
+Flat timing misses on dec*_ready into the decision registers, the paths of
+DR-35. Timed flat, the port budgets count from a mean arrival that includes
+the slices' own registers, while sign-off, which times the slices by their
+views, reads +2.9 ps. Setup and hold on these paths leave sign-off a window
+of about 9 ps, so no further hold padding fits there; a wider window needs
+the ready path itself to change. Both misses stand in ``signoff/pending``.
+
 4. Not checked
 ==============
 
