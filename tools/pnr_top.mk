@@ -49,6 +49,10 @@ $(SLICE_VIEWS)/sf_slice.lef: $(SLICE_VIEW_ODB) $(SLICE_VIEW_SDC)
 TOP_NETLIST ?= build/synth/mekong_sf/synth.v
 SLICE_GDS   ?= $(SLICE_RESULTS)/6_final.gds
 
+# Thread count of the top's layout runs, pinned so that a rebuild repeats
+# the layout that sign-off judged (runs 033 and 034 used six)
+TOP_PNR_THREADS ?= 6
+
 TOP_ORFS = env PNR_SEED=$(PNR_SEED) $(MAKE) --no-print-directory -f $(ORFS_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/mekong_sf/config.mk \
   WORK_HOME=$(TOP_WORK) \
@@ -58,7 +62,7 @@ TOP_ORFS = env PNR_SEED=$(PNR_SEED) $(MAKE) --no-print-directory -f $(ORFS_HOME)
   SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) \
   SLICE_SCAN_DESCRIPTION=$(abspath $(SLICE_SCAN_DESCRIPTION)) \
   SLICE_GDS=$(abspath $(SLICE_GDS)) \
-  NUM_CORES=$(PNR_THREADS) \
+  NUM_CORES=$(TOP_PNR_THREADS) \
   OR_SEED=$(PNR_SEED) \
   'DONT_USE_CELLS=$(PNR_DONT_USE)'
 
