@@ -31,4 +31,6 @@ Run  Level      Stage      WNS ps  TNS ps    Hold ps  Overflow                  
 032  mekong_sf  routed     +4.6    0         +7.6     --                         0    74,074 cells
 033  mekong_sf  sign-off   -15.5   -207      -11.2    --                         0    8,759 um2 cells, 76,262 cells
 033  mekong_sf  routed     +5.8    0         +2.9     --                         0    76,043 cells, IR 1.65%
+034  sf_slice   sign-off   +28.0   0         +8.9     --                         0    4,753 um2 cells, PASS again
+034  mekong_sf  sign-off   +5.8    0         +2.9     --                         0    8,676 um2 cells, 76,043 cells, PASS
 ===  =========  =========  ======  ========  =======  =========================  ===  ===============================

@@ -1,0 +1,130 @@
+.. ----------------------------------------------------------------------------
+.. 034-clean-rebuild-whole-top-signoff.rst  Clean rebuild and whole sign-off of the final top
+.. ----------------------------------------------------------------------------
+
+=====================================================
+034 Clean rebuild and whole sign-off of the final top
+=====================================================
+
+1. Cause
+========
+
+Run 033 left the final top layout without a whole sign-off run. DRC and the
+timing audits had not run on it, and the top's row in ``runs/signoff.csv``
+held the figures of an earlier layout. Two of the project's own checks,
+flat timing and the port register clocks, missed by a few picoseconds
+without a located cause.
+
+2. Rebuild
+==========
+
+Both levels were built again from an empty ``build/`` on commit 80c924e
+(``make`` step by step, the slice on four threads and the top on six). The
+slice took 3 minutes to its views and the top 7.5 minutes to GDS. The
+layouts repeat those of runs 032 and 033: the slice's whole run wrote the
+same 18 figures to ``runs/signoff.csv``, and flat timing of the top gave
+the same misses to the tenth of a picosecond. The top's thread count is now
+pinned in the make files (six), since make's default had been four.
+
+The slice's whole sign-off run (8 jobs, 43 minutes, with ``--record``)
+passed again::
+
+  SIGNOFF PASS sf_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+3. Whole run of the top
+=======================
+
+The top's whole sign-off run (11 jobs, 113 minutes, with ``--record``) on
+the rebuilt final layout of run 033 passed every check::
+
+  PASS  drc          3 of 3 items passed, 6448 s
+          note: the deck ran on 583 of the die's 2914 windows; --seed draws others
+          note: 761333 markers lie in 16 rules that stock blocks break too, and are not judged
+  PASS  clocks       44 of 44 items passed, 6720 s
+  PASS  sdc          40 of 40 items passed, 6727 s
+  PASS  levels       1 of 1 items passed, 0 s
+  SIGNOFF PASS mekong_sf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The table gives the recorded figures against those of run 033's whole run,
+which judged the first strip layout.
+
+==================================  ==================  ==================
+Figure                              033, whole run      034, whole run
+==================================  ==================  ==================
+setup WNS, SS                       -15.5 ps            +5.8 ps
+hold WNS, FF                        -11.2 ps            +2.9 ps
+cell area                           8,759 um2           8,676 um2
+core area                           289,115 um2         289,032 um2
+wire length                         935,188 um          942,041 um
+power (estimate)                    483.5 mW            482.9 mW
+checks passed                       23                  29
+==================================  ==================  ==================
+
+The run left notes that are not failures. DRC judged 583 of the die's
+2,914 windows. The multicycle and false paths inside one clock need the
+project's own proof, which for the false path into the SI pins of the
+scan_last flops did not exist when the run was made. Seven mutants of the
+top's draw survived within the bars (three of 30 over all modules, four of
+20 in control logic), all in slice modules.
+
+4. Slices against the spine
+===========================
+
+Flat timing still misses hold at FF by 4.9 ps on 25 ends, from dec*_ready
+into the decision registers, and the port register clocks by 0.4 ps. Both
+have one cause. Timed flat, the mean clock arrival over the registers of
+each group is as follows.
+
+=====================  ==========  ============  ============
+Registers              Count       SS mean (ps)  FF mean (ps)
+=====================  ==========  ============  ============
+spine (top level)      9,783       852.8         508.8
+slices, all eight      40,760      827.9         484.4
+slices, lowest slice   5,095       821.6         480.8
+slices, highest slice  5,095       834.8         489.4
+=====================  ==========  ============  ============
+
+The spine's registers are clocked about 24 ps after the slices' at both
+corners. The tree builder levels the spine's sinks with the slices' latest
+registers rather than with their mean, which falls midway in the view's
+clock tree paths. Sign-off times the slices by their views and counts the
+port budgets from the spine's own registers. Timed flat, four fifths of the
+registers are the slices', so the mean arrival, and with it every port
+budget, moves 20 ps earlier. The dec*_ready ends keep +15.8 ps of hold at
+FF in sign-off terms and read -4.9 ps flat. Their setup at SS reads +7.6 ps
+in sign-off, so the port's window between setup and hold is about 23 ps
+and cannot take 20 ps more of hold padding.
+
+The port paths pay for a deep tree. At SS the spine's registers are
+clocked about 850 ps after the clk port, and the 5% derates, which no
+common path offsets against a port, take about 85 ps from each port path.
+The dec*_ready path into the decision registers is about 285 ps long at SS and
+about 82 ps at FF, so it cannot be both padded for hold and kept within
+its setup budget.
+
+An experiment put one delay stage at each slice's clk pin after routing,
+as many as kept the slices' registers ahead of the spine's at both corners
+(one stage, 12 ps at FF and 20 ps at SS), and repaired setup and hold as
+before. Flat timing and the port clocks then read as below, so the change
+was not taken.
+
+======================================  ==============  ==================
+Figure (flat)                           final layout    one stage a slice
+======================================  ==============  ==================
+setup WNS, SS                           +29.7 ps        -12.9 ps (67 ends)
+hold WNS, FF                            -4.9 ps (25)    -4.7 ps (5)
+port registers, spread at FF            30.4 ps         24.0 ps
+======================================  ==============  ==================
+
+With the slices' registers nearer the spine's, the flat mean arrival moved
+later, most at SS, and setup missed instead. The five worst of the 67 ends
+were decision registers and grant slots, which dec*_ready enables, and the
+worst path ran from dec1_ready into ``u_dec1_arb.out_data_q[0]``. The window moves with the reference
+rather than widening. Closing the flat check needs a wider window on the
+ready path: a shallower tree in the spine, which loses less to the
+derates, or a decision output whose ready reaches fewer registers.
+
+5. Not checked
+==============
+
+MISSES
