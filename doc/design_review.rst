@@ -102,9 +102,9 @@ DR-20  A write miss's BCAST_INV left port 0 before the       moderate  The inter
                                                                        its fill.
 DR-21  The scan flops' SI inputs are timed at full speed     moderate  The constraints of the func, capture and bist       sign-off slack checks in the func,
        outside shift mode, because the scan flop's Liberty             modes cut the paths into the SI pins of the top's   capture and bist modes at the top; the
-       has no condition on SE, so holding scan_en low does             last chain flops, with the reason written beside    hop is gone from run 030's sign-off
-       not remove them. The hop from the last chain of                 the exception (commit 63c04e8).
-       slice 7 to the flop beside scan_out[3] misses 937 ps
+       has no condition on SE, so holding scan_en low does             last chain flops, with the reason written beside    hop is gone from run 030's sign-off, and
+       not remove them. The hop from the last chain of                 the exception (commit 63c04e8).                     check-exception-proof proves the cut
+       slice 7 to the flop beside scan_out[3] misses 937 ps                                                                true on the routed netlist
        by 283.5 ps (run 012), and holding scan_en low
        leaves the check in place (run 011).
 DR-22  Every lane pin between abutting slices broke its      serious   The slice drives its lane outputs harder, so that   sign-off slew check at the top

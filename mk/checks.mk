@@ -19,6 +19,7 @@ CHECKS_BAD         = $(CHECKS_WORK)/bad
 CHECKS_THREADS    ?= 4
 CHECKS_LAYOUT_EXE ?= openroad
 CHECKS_TIMING_EXE ?= openroad
+CHECKS_PROOF_EXE  ?= yosys
 CHECKS_PYTHON     ?= python3
 CHECKS_LEFS        = $(SLICE_LEFS) $(SLICE_VIEWS)/sf_slice.lef
 CHECKS_MODELS      = $(ORFS_HOME)/platforms/asap7/verilog/stdcell
@@ -95,6 +96,11 @@ checks_reset_x = ( $(call checks_four_state,reset_x_tb,+label=$(1) scripts/reset
     || echo "FAIL reset-x $(1): the simulator stopped, see $(CHECKS_WORK)/reset_x/$(1).log"; \
   grep -q '^PASS reset-x' $(CHECKS_WORK)/reset_x/$(1).log )
 
+# Proof of the false path into the scan_last flops
+#   $(1) top netlist, $(2) work folder
+checks_exception_proof = $(CHECKS_PYTHON) scripts/exception_proof.py --exe $(CHECKS_PROOF_EXE) --netlist $(1) \
+  --slice-view $(SLICE_VIEWS)/sf_slice_slow.lib --constraints constraints/mekong_sf --work $(2)
+
 CHECKS_RTL      := $(shell $(CHECKS_PYTHON) -c 'import json; print(" ".join(json.load(open("designs/mekong_sf.json"))["files"]))')
 CHECKS_KIT_SEQ   = $(CHECKS_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 CHECKS_KIT_CELLS = $(wildcard $(CHECKS_MODELS)/asap7sc7p5t_*_RVT_TT_*.v)
@@ -104,7 +110,7 @@ checks_rvt       = $(CHECKS_PYTHON) scripts/netlist_sim.py $(1) $(2)
 # Checks
 # ============================================================================
 
-CHECKS = scan-shift reset-x flat-timing slvt utilization chains port-clocks ir tap-bist
+CHECKS = scan-shift reset-x flat-timing slvt utilization chains port-clocks ir tap-bist exception-proof
 
 .PHONY: checks checks-bad $(addprefix check-,$(CHECKS)) $(addsuffix -bad,$(addprefix check-,$(CHECKS)))
 
@@ -153,6 +159,9 @@ check-ir:
 check-tap-bist: $(CHECK_TOP_NETLIST)
 	@$(CHECKS_PYTHON) scripts/tap_bist.py --netlist $(CHECK_TOP_NETLIST) --slice-netlist $(CHECK_SLICE_NETLIST) \
 	  --work $(CHECKS_WORK)/tap_bist --jobs $(CHECKS_THREADS)
+
+check-exception-proof: $(CHECK_TOP_NETLIST)
+	@$(call checks_exception_proof,$(CHECK_TOP_NETLIST),$(CHECKS_WORK)/exception_proof)
 
 # Every check, on to the end whatever fails, with one line of counts
 checks:
@@ -258,6 +267,19 @@ check-tap-bist-bad: $(CHECK_TOP_NETLIST)
 	@! $(CHECKS_PYTHON) scripts/tap_bist.py --netlist $(CHECK_TOP_NETLIST) --slice-netlist $(CHECK_SLICE_NETLIST) \
 	  --work $(CHECKS_WORK)/tap_bist --jobs $(CHECKS_THREADS) --plusarg +stuck_bit > $(CHECKS_BAD)/tap_bist.log 2>&1
 	@$(call checks_expect,$(CHECKS_BAD)/tap_bist.log,^FAIL tap-bist: slice [0-7] reads CSR,tap-bist)
+
+# The SE pin of scan_last_2 on the net of its own SI pin, as from swapped
+# pins
+check-exception-proof-bad: $(CHECK_TOP_NETLIST)
+	@mkdir -p $(CHECKS_BAD)
+	@awk '/^ SDF.* scan_last_2 \(/ { hit = 1 } hit { block = block $$0 "\n" } \
+	  hit && /\);$$/ { match(block, /\.SI\([^)]*\)/); si = substr(block, RSTART + 4, RLENGTH - 5); \
+	  sub(/\.SE\([^)]*\)/, ".SE(" si ")", block); printf "%s", block; hit = 0; done = 1; next } \
+	  !hit { print } END { exit !done }' $(CHECK_TOP_NETLIST) > $(CHECKS_BAD)/mekong_sf_enable.v \
+	  || { echo "no scan_last flop to rewire"; exit 1; }
+	@! $(call checks_exception_proof,$(CHECKS_BAD)/mekong_sf_enable.v,$(CHECKS_BAD)/exception_proof) \
+	  > $(CHECKS_BAD)/exception_proof.log 2>&1
+	@$(call checks_expect,$(CHECKS_BAD)/exception_proof.log,^FAIL exception-proof func: SE of scan_last_2 can be 1,exception-proof)
 
 checks-bad:
 	@mkdir -p $(CHECKS_BAD)
