@@ -25,7 +25,9 @@ Id     Failing case                                          Severity  Fix, or r
 DR-01  The write queue had no full stall. Five owner         serious   P1 reserves a queue slot, counting P2 and P3        pipeline model, and +test=throughput,
        releases to bank 0 in a row, with lookups also in               (stall 2), and gives the bank to the oldest write   whose bank 0 window keeps the bank busy
        bank 0, leave the fifth merged word nowhere to go,              when two are queued (stall 3).                      in every cycle and reads back each tag
-       and a tag update is lost.                                                                                           update
+       and a tag update is lost.                                                                                           update, and whose tag write order check
+                                                                                                                           fails if a lookup takes the bank of the
+                                                                                                                           oldest of two queued writes
 DR-02  With 2 of 32 entries free, three write misses to      serious   P1 reserves entries counting what P2 and P3 hold,   pipeline model, and +test=tracker, case
        full sets issue on consecutive cycles and need up to            and P3 returns those unused (stall 2).              of three write misses to full sets with
        6 entries at P3.                                                                                                    two entries free

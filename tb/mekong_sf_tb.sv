@@ -305,6 +305,7 @@ module mekong_sf_tb;
                    model.decisions[4], model.decisions[5], model.decisions[6], model.decisions[7]));
     note($sformatf("lookups checked %0d, lane cycles checked %0d, open victim choices %0d, BCAST_INV passes %0d",
                    model.lookups_checked, lane_checks, model.loose_choices, model.passes));
+    note($sformatf("tag writes checked for order %0d", writes_checked));
     if (total_errors() == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -507,6 +508,121 @@ module mekong_sf_tb;
     lane_w_in <= random_lane();
     lane_e_in <= random_lane();
   endtask
+
+  // ==========================================================================
+  // Tag write order at the macro pins
+  // ==========================================================================
+
+  // While the write queue holds two or more writes, P1 gives their bank to the
+  // oldest write, so a cycle with any macro enabled then carries that write.
+  // The queue is rebuilt from the pins: a write belongs to the last lookup of
+  // its set, and is queued after the second active cycle that follows it. An
+  // idle cycle may be a correctable-error stall, so none is counted.
+  localparam int HISTORY = 4096;
+
+  longint macro_cycle  [SLICES][HISTORY];
+  bit     macro_active [SLICES][HISTORY];
+  longint set_read_at  [SLICES][512];
+  longint write_at     [SLICES];
+  longint head_from    [SLICES];
+  bit     forgotten    [SLICES] = '{default: '0};
+  longint writes_checked = 0;
+
+  function automatic void forget_writes(int slice);
+    if (forgotten[slice]) return;
+    foreach (set_read_at[slice][set]) set_read_at[slice][set] = -1;
+    write_at[slice]  = -1;
+    head_from[slice] = 0;
+    forgotten[slice] = 1'b1;
+  endfunction
+
+  function automatic bit was_active(int slice, longint at, output bit known);
+    known = macro_cycle[slice][at % HISTORY] == at;
+    return known && macro_active[slice][at % HISTORY];
+  endfunction
+
+  // First cycle from which the write of a lookup in cycle looked is surely queued
+  function automatic longint queued_from(int slice, longint looked);
+    int     found = 0;
+    bit     known = 1'b1;
+    longint at    = looked;
+    while (found < 2 && known && at < cycle) begin
+      at++;
+      if (was_active(slice, at, known)) found++;
+    end
+    return found == 2 ? at + 1 : -1;
+  endfunction
+
+  function automatic void tag_write(int slice, int set);
+    longint looked = set_read_at[slice][set];
+    longint queued = looked < 0 ? -1 : queued_from(slice, looked);
+    set_read_at[slice][set] = -1;
+    if (queued >= 0 && head_from[slice] >= 0 && write_at[slice] >= 0) begin
+      bit known;
+      writes_checked++;
+      for (longint at = queued > head_from[slice] ? queued : head_from[slice]; at < write_at[slice]; at++) begin
+        if (was_active(slice, at, known)) begin
+          fail($sformatf("slice %0d: the oldest tag write waited in cycle %0d with the write of set %0d queued",
+                         slice, at, set));
+          break;
+        end
+      end
+    end
+    if (queued < 0)                    head_from[slice] = -1;
+    else if (queued > write_at[slice]) head_from[slice] = queued;
+    else                               head_from[slice] = write_at[slice] + 1;
+    write_at[slice] = cycle;
+  endfunction
+
+  initial begin
+    for (int s = 0; s < SLICES; s++) begin
+      forget_writes(s);
+      foreach (macro_cycle[s][i]) macro_cycle[s][i] = -1;
+    end
+  end
+
+  // Anything but a lookup of one bank and a write of one pair is the BIST
+  // collar or the sweep, and the queue is then empty.
+  always @(negedge clk) begin : write_order
+    bit [3:0]  reads  [SLICES][2];
+    bit [3:0]  writes [SLICES][2];
+    bit [7:0]  read_address  [SLICES][2];
+    bit [7:0]  write_address [SLICES][2];
+    sf_fault_pkg::access_t access;
+    for (int s = 0; s < SLICES; s++) begin
+      reads[s]  = '{'0, '0};
+      writes[s] = '{'0, '0};
+    end
+    while (sf_fault_pkg::accesses.size() != 0) begin
+      access = sf_fault_pkg::accesses.pop_front();
+      if (access.write) begin
+        writes[access.slice][access.bank][access.pair] = 1'b1;
+        write_address[access.slice][access.bank] = access.address;
+      end else begin
+        reads[access.slice][access.bank][access.pair] = 1'b1;
+        read_address[access.slice][access.bank] = access.address;
+      end
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      bit foreign;
+      foreign = reads[s][0] != '0 && reads[s][1] != '0;
+      for (int b = 0; b < 2; b++) begin
+        foreign |= reads[s][b] != '0 && (reads[s][b] != 4'hF || writes[s][b] != '0);
+        foreign |= $countones(writes[s][b]) > 1;
+      end
+      macro_cycle[s][cycle % HISTORY]  = cycle;
+      macro_active[s][cycle % HISTORY] = reads[s][0] != '0 || reads[s][1] != '0 || writes[s][0] != '0 || writes[s][1] != '0;
+      if (!rst_n || foreign) begin
+        forget_writes(s);
+      end else begin
+        if (macro_active[s][cycle % HISTORY]) forgotten[s] = 1'b0;
+        for (int b = 0; b < 2; b++) begin
+          if (reads[s][b] != '0) set_read_at[s][{b[0], read_address[s][b]}] = cycle;
+          if (writes[s][b] != '0) tag_write(s, {b[0], write_address[s][b]});
+        end
+      end
+    end
+  end
 
   // ==========================================================================
   // Pin, TAP and AXI4-Lite servers
@@ -1385,6 +1501,35 @@ module mekong_sf_tb;
       if (updates_one < 0.2) fail($sformatf("one-bank traffic had %0.2f tag updates per lookup", updates_one));
       if (one_bank * (1.0 + updates_one) < 0.98) begin
         fail($sformatf("bank 0 carried %0.3f operations per cycle under one-bank traffic", one_bank * (1.0 + updates_one)));
+      end
+
+      // Replays under a write backlog
+      // Second requests wait behind transfers to bank 0 lines. Their DONEs
+      // are released one at a time while one-bank traffic keeps tag writes
+      // queued, so that some replays meet two queued writes.
+      foreach (pool[i]) if (model.owner_of(pool[i]) < 0) enqueue(i % 2, pool[i], $urandom_range(CORES - 1), OP_WRITE, txn);
+      drain();
+      repeat (4) begin
+        for (int i = 0; i < 10; i++) begin
+          logic [45:0] line  = pool[2 * i];
+          int          first = other_core(model.owner_of(line));
+          hold_line[64'(line)] = 1'b1;
+          enqueue(0, line, first, OP_WRITE, txn);
+          enqueue(0, line, other_core(first), OP_WRITE, txn);
+        end
+        fork
+          slice_feeder(0, 1'b1, cycle + 600);
+          slice_feeder(1, 1'b1, cycle + 600);
+          begin
+            repeat (100) @(posedge clk);
+            hold_line.delete();
+            while (held_dones.size() != 0) begin
+              schedule(held_dones.pop_front(), 0);
+              repeat (11 + $urandom_range(29)) @(posedge clk);
+            end
+          end
+        join
+        drain();
       end
 
       // Read-back of every update

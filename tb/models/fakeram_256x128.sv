@@ -45,4 +45,23 @@ module fakeram_256x128 (
     end
   end
 
+  // Pin log, placed by the slice, bank and pair in the instance path
+  int place_slice = -1;
+  int place_bank  = -1;
+  int place_pair  = -1;
+
+  initial begin
+    string path;
+    path        = $sformatf("%m");
+    place_slice = sf_fault_pkg::path_index(path, "g_slice[");
+    place_bank  = sf_fault_pkg::path_index(path, "g_bank[");
+    place_pair  = sf_fault_pkg::path_index(path, "g_pair[");
+  end
+
+  always @(posedge clk) begin
+    if (ce_in === 1'b1 && place_slice >= 0 && place_bank >= 0 && place_pair >= 0) begin
+      sf_fault_pkg::accesses.push_back({3'(place_slice), 1'(place_bank), 2'(place_pair), we_in === 1'b1, addr_in});
+    end
+  end
+
 endmodule
