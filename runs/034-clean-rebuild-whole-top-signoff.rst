@@ -124,7 +124,48 @@ rather than widening. Closing the flat check needs a wider window on the
 ready path: a shallower tree in the spine, which loses less to the
 derates, or a decision output whose ready reaches fewer registers.
 
-5. Not checked
+5. Exception proof and mutants
+==============================
+
+The false path into the SI pins of the four ``scan_last`` flops, the one
+exception inside a clock, now has its proof (``check-exception-proof``).
+The routed netlist is read with the cells' Liberty functions, and the SAT
+solver shows that every SE pin is 0 under each mode's case analysis and
+that the flop then takes D whatever SI is. A netlist with one SE pin moved
+to its own SI net fails::
+
+  PASS exception-proof capture: 4 scan_last flops, SE is 0 whenever scan_en is 0 (test_mode 1), next state independent of SI with SE 0 (SDFHx1_ASAP7_75t_R)
+  FAIL exception-proof func: SE of scan_last_2 can be 1 while scan_en is 0 (test_mode 0)
+
+Three mutants of the slice's draw had survived. Two let a lookup take the
+bank of the oldest of two queued tag writes, which the queue-full stall
+turns into a delay only. The RAM model now logs each enabled access, and
+the testbench rebuilds the write queue from the macro pins and fails when
+a macro serves anything but the oldest write while two are queued (DR-01).
+A new phase of the throughput run makes replays meet such a backlog::
+
+  slice 0: the oldest tag write waited in cycle 9154 with the write of set 136 queued
+
+===========================  ==================  ==================
+Slice draw                   before              after
+===========================  ==================  ==================
+all modules (bar 26 of 30)   28                  29
+control logic (bar 14/20)    19                  20
+survivors                    13, 30, 106         13
+bench time, nine runs        12.4 s              12.4 s
+===========================  ==================  ==================
+
+Mutant 13 leaves the first stage of the DONE synchronizer without its
+reset. The difference lasts until the second tck edge after trst_n, while
+the same reset keeps the segment's switch closed, the instruction register
+at IDCODE and the lock synchronizer locked, so it reaches no port of the
+slice or the top. The testbench cannot reach inside the design, so no test
+was found for it. The slice's whole run was made again on the new bench
+(10 jobs, 31 minutes) and passed, with the same figures.
+
+6. Not checked
 ==============
 
-MISSES
+DRC judged the 583 windows of one draw out of the die's 2,914. The top's
+seven surviving mutants, all in slice modules, have no test yet. The flat
+timing and port-clock misses stand in ``signoff/pending``.
