@@ -144,7 +144,7 @@ the testbench rebuilds the write queue from the macro pins and fails when
 a macro serves anything but the oldest write while two are queued (DR-01).
 A new phase of the throughput run makes replays meet such a backlog::
 
-  slice 0: the oldest tag write waited in cycle 9154 with the write of set 136 queued
+  BENCH FAIL: slice 6: the oldest tag write waited in cycle 9154 with the write of set 136 queued (cycle 9157)
 
 ===========================  ==================  ==================
 Slice draw                   before              after
