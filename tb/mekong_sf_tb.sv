@@ -605,6 +605,17 @@ module mekong_sf_tb;
     end
     for (int s = 0; s < SLICES; s++) begin
       bit foreign;
+      int written;
+
+      // Write enables
+      // A tag write enables only the macro of its pair. The sweep and BIST
+      // write all eight macros of the slice at once.
+      written = $countones(writes[s][0]) + $countones(writes[s][1]);
+      if (judged && rst_n && reset_edges >= 4 && written != 0 && written != 1 && written != 8) begin
+        fail($sformatf("slice %0d: %0d tag macros written in one cycle, bank 0 pairs %b, bank 1 pairs %b",
+                       s, written, writes[s][0], writes[s][1]));
+      end
+
       foreign = reads[s][0] != '0 && reads[s][1] != '0;
       for (int b = 0; b < 2; b++) begin
         foreign |= reads[s][b] != '0 && (reads[s][b] != 4'hF || writes[s][b] != '0);
@@ -2268,6 +2279,91 @@ module mekong_sf_tb;
     // ==========================================================================
 
 
+    // Crowded tracker of one slice
+    // Each slice takes the same sequence, because its tracker, write queue
+    // and broadcast slot are its own.
+    task automatic crowd_slice(input int slice);
+      logic [45:0]    full[$];
+      logic [45:0]    spread[$];
+      logic [45:0]    lock = line_in(slice, 376);
+      logic [8:0]     handles[$];
+      int             waiters[$];
+      int             misses[$];
+      int             txn = 0;
+      decision_word_t d;
+
+      // Owners of a full set and of six sets of bank 0
+      for (int i = 0; i < WAYS; i++) begin
+        full.push_back(line_in(slice, 100));
+        enqueue(i % 2, full[i], 40 + i, OP_WRITE, txn);
+      end
+      for (int i = 0; i < 6; i++) begin
+        spread.push_back(line_in(slice, 110 + i));
+        enqueue(i % 2, spread[i], 50 + i, OP_WRITE, txn);
+      end
+      drain(30000);
+
+      // Tag writes queued behind lookups of their bank
+      repeat (3) begin
+        foreach (spread[i]) enqueue(i % 2, spread[i], other_core(model.owner_of(spread[i])), OP_WRITE, txn);
+        drain();
+      end
+
+      // Replays that become ready together
+      // Four writes wait behind open transfers of one set, on alternate
+      // ports. Their DONEs arrive in consecutive cycles, so that each replay
+      // waits on the set while the next entry is already ready.
+      for (int i = 0; i < 4; i++) begin
+        hold_line[64'(full[i])] = 1'b1;
+        single(0, full[i], other_core(model.owner_of(full[i])), OP_WRITE, txn);
+        handles.push_back(seen[txn * 8 + int'(SNOOP_UNIQUE)].handle);
+      end
+      for (int i = 0; i < 4; i++) begin
+        enqueue(i % 2, full[i], other_core(model.owner_of(full[i])), OP_WRITE, txn);
+        waiters.push_back(txn);
+      end
+      foreach (waiters[i]) wait_accepted(i % 2, waiters[i]);
+      repeat (40) @(posedge clk);
+      foreach (waiters[i]) if (decided(i % 2, waiters[i])) fail("a write was decided while its line's transfer was open");
+      hold_line.delete();
+      foreach (handles[i]) void'(send_held_done(handles[i]));
+      foreach (waiters[i]) wait_decision(i % 2, waiters[i], SNOOP_UNIQUE, d, 600);
+      drain();
+
+      // Write misses waiting for the broadcast slot
+      // The slot stays busy with the acknowledgments held, while fourteen
+      // requests wait behind its line. Four write misses to the full set,
+      // which has idle ways, then take the entries above them and must wait
+      // for the slot. The waiters behind the line are released last, one
+      // entry at a time.
+      waiters.delete();
+      hold_all_acks = 1'b1;
+      hold_line[64'(lock)] = 1'b1;
+      enqueue(0, lock, 1, OP_WRITE, txn);
+      wait_decision(0, txn, BCAST_INV, d);
+      for (int i = 0; i < 14; i++) begin
+        enqueue(i % 2, lock, 2 + i, OP_WRITE, txn);
+        waiters.push_back(txn);
+      end
+      foreach (waiters[i]) wait_accepted(i % 2, waiters[i]);
+      for (int i = 0; i < 4; i++) begin
+        enqueue(i % 2, line_in(slice, 100), 30 + i, OP_WRITE, txn);
+        misses.push_back(txn);
+      end
+      foreach (misses[i]) wait_accepted(i % 2, misses[i]);
+      repeat (100) @(posedge clk);
+      foreach (misses[i]) if (decided(i % 2, misses[i])) fail("a write miss was decided while its broadcast slot was busy");
+      foreach (waiters[i]) if (decided(i % 2, waiters[i])) fail("a write was decided while its line's broadcast was open");
+      hold_all_acks = 1'b0;
+      release_acks();
+      foreach (misses[i]) wait_decision(i % 2, misses[i], GRANT, d, 3000);
+      hold_line.delete();
+      release_dones();
+      foreach (waiters[i]) wait_first(i % 2, waiters[i], 3000);
+      drain(30000);
+      probe(full);
+    endtask
+
     task automatic test_tracker();
       logic [45:0]    lock = '0;
       logic [45:0]    lines[$];
@@ -2668,6 +2764,9 @@ module mekong_sf_tb;
         end
       end
 
+      // Case (l), crowded tracker in every slice
+      for (int s = 0; s < SLICES; s++) crowd_slice(s);
+
       // DONE for a free entry
       send_completion(CMP_DONE, {3'(TRACKER_SLICE), 6'd7}, 0);
       drain();
@@ -3021,7 +3120,7 @@ module mekong_sf_tb;
       "bist":         max_cycles = 120000;
       "resets":       max_cycles = 30000;
       "csr":          max_cycles = 30000;
-      "tracker":      max_cycles = 50000;
+      "tracker":      max_cycles = 80000;
       "backpressure": max_cycles = 30000;
       "ordering":     max_cycles = 20000;
       default: begin
