@@ -163,9 +163,42 @@ slice or the top. The testbench cannot reach inside the design, so no test
 was found for it. The slice's whole run was made again on the new bench
 (10 jobs, 31 minutes) and passed, with the same figures.
 
+Seven mutants of the top's draw survived in the slices' tracker, write
+queue and tag array, since no test crowded one slice's tracker. Case (l)
+of the tracker run now does so in every slice: it fills the write queue
+behind lookups of its bank, releases four held DONEs of one set in
+consecutive cycles so that replays wait while the next entry is ready, and
+holds the broadcast slot busy while four write misses to a full set wait
+for it. The macro pin log also fails a cycle in which a slice writes other
+than none, one or all eight of its tag macros.
+
+===========================  ===============================  ==========
+Top draw                     before                           after
+===========================  ===============================  ==========
+all modules (bar 26 of 30)   27                               30
+control logic (bar 14/20)    16                               19
+survivors                    23, 25, 28, 102, 106, 111, 112   111
+bench time, nine runs        14.2 s                           17.3 s
+===========================  ===============================  ==========
+
+Mutant 111 wakes a waiting write miss in the same cycle as the round-robin
+pick rather than a cycle later. A write miss that loses the slot waits
+again, so only the order in which waiting write misses take the slot
+changes, and the interface leaves that order free.
+
+The bench of commit b903e8d then ran ``--only`` at both levels (lock,
+design, bench, coverage, mutants and gate-level simulation), and every one
+of those checks passed, with the survivors as above and the recorded bench
+figures unchanged::
+
+  PASS  gatesim      18 of 18 items passed, 628 s
+  PASS  mutants      2 of 2 items passed, 1345 s
+          note: survivor 111 (control): rtl/sf_tracker.sv:393: 'seen | candidates[e]' stuck at 0 in '~seen', in the logic of g_slice[6].u_slice.u_tracker.broadcast_pick
+
+The whole runs of both levels were made on the bench before that commit.
+
 6. Not checked
 ==============
 
-DRC judged the 583 windows of one draw out of the die's 2,914. The top's
-seven surviving mutants, all in slice modules, have no test yet. The flat
+DRC judged the 583 windows of one draw out of the die's 2,914. The flat
 timing and port-clock misses stand in ``signoff/pending``.
