@@ -196,6 +196,9 @@ figures unchanged::
           note: survivor 111 (control): rtl/sf_tracker.sv:393: 'seen | candidates[e]' stuck at 0 in '~seen', in the logic of g_slice[6].u_slice.u_tracker.broadcast_pick
 
 The whole runs of both levels were made on the bench before that commit.
+With the write order check in the bench (commit 15a3371), the slice's
+whole run and a second whole run of the top (11 jobs, 154 minutes, beside
+the ``--only`` runs) both gave SIGNOFF PASS with the same figures.
 
 6. Not checked
 ==============
