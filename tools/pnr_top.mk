@@ -27,7 +27,7 @@ SLICE_VIEW_CORNERS = slow:WC typical:TC fast:BC
 slice-views: $(SLICE_VIEWS)/sf_slice.lef
 
 # One recipe writes the abstract and the three timing views.
-$(SLICE_VIEWS)/sf_slice.lef: $(SLICE_VIEW_ODB) $(SLICE_VIEW_SDC)
+$(SLICE_VIEWS)/sf_slice.lef: $(SLICE_VIEW_ODB) $(SLICE_VIEW_SDC) flow/common/views.tcl
 	mkdir -p $(SLICE_VIEW_LOGS)
 	extra_libs="$$($(SLICE_ORFS) print-ADDITIONAL_LIBS | sed 's/^[^:]*: *//')"; \
 	for pair in $(SLICE_VIEW_CORNERS); do \
@@ -38,6 +38,7 @@ $(SLICE_VIEWS)/sf_slice.lef: $(SLICE_VIEW_ODB) $(SLICE_VIEW_SDC)
 	  ODB=$(SLICE_VIEW_ODB) SDC=$(SLICE_VIEW_SDC) LIBS="$$libs" \
 	  PLATFORM_DIR=$(ORFS_HOME)/platforms/asap7 LAYER_PARASITICS_FILE=flow/common/setrc.tcl \
 	  LIBRARY=sf_slice_$$corner LIBERTY=$(SLICE_VIEWS)/sf_slice_$$corner.lib ABSTRACT=$$abstract \
+	  INSERTION=$(SLICE_VIEWS)/sf_slice_$$corner.insertion \
 	    $(PNR_EXE) -exit -no_init -threads $(PNR_THREADS) flow/common/views.tcl \
 	    > $(SLICE_VIEW_LOGS)/$$corner.log 2>&1 || { tail -20 $(SLICE_VIEW_LOGS)/$$corner.log; rm -f $@; exit 1; }; \
 	  grep -Eq 'cell *\( *"?sf_slice"? *\)' $(SLICE_VIEWS)/sf_slice_$$corner.lib || { rm -f $@; exit 1; }; \
