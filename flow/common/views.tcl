@@ -30,6 +30,16 @@ if { [regexp {^(5_2|5_3|5_route|6_)} $stage] } {
   estimate_parasitics -placement
 }
 
+# Mean register arrival
+# The level above sets its own registers against this mean, which the
+# view's clock tree paths bound but do not give.
+if { [info exists ::env(INSERTION)] && $::env(INSERTION) != "" } {
+  set ::clock_tree_built 1
+  set insertion [open $::env(INSERTION) w]
+  puts $insertion [format "clk %.3f" [mean_clock_arrival clk]]
+  close $insertion
+}
+
 set cell [[ord::get_db_block] getName]
 write_timing_model -library_name $::env(LIBRARY) -cell_name $cell $::env(LIBERTY)
 

@@ -30,6 +30,32 @@ proc delay_stage { net name } {
   return $output
 }
 
+proc leaf_stage { pin name } {
+  # One buffer ahead of the clock buffer that drives a single clock pin,
+  # placed beside that buffer and kept, so the pin's own slew stays as the
+  # tree built it.
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(TOP_AXI_DELAY_CELL)]
+  set iterm [$block findITerm [get_full_name $pin]]
+  set driver [[[$iterm getNet] getFirstOutput] getInst]
+  if { [llength [[$iterm getNet] getITerms]] != 2 } {
+    utl::error FLW 873 "[get_full_name $pin] shares its clock buffer."
+  }
+  set input [$driver findITerm A]
+  set net [$input getNet]
+  set inst [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  $input disconnect
+  $input connect $output
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  set box [$driver getBBox]
+  $inst setLocation [$box xMin] [$box yMax]
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+}
+
 proc pin_arrival { pin corner } {
   # Rising arrival of the clock's rising edge at a pin, midway between
   # early and late

@@ -167,3 +167,46 @@ if { [pad_hold_branches $::env(TOP_HOLD_MARGIN)] } {
 } else {
   global_route -end_incremental
 }
+
+# Slices against the spine
+# The tree builder levels the spine's registers with the latest registers
+# inside the slices, so the slices' registers as a whole are clocked about
+# 24 ps ahead of the spine's at both corners (run 034). Timed flat, four
+# fifths of the registers are the slices', and the port budgets' mean
+# arrival moves ahead of the spine's by about 20 ps, which costs the
+# dec*_ready ends their hold. Each slice's leaf clock buffer gets as many
+# stages as keep its registers ahead of the spine's at both corners, so the
+# paths from the slices into the spine keep their setup. The stages go
+# ahead of the leaf buffer, whose drive into the slice stays as built. No
+# repair follows, since only the slices' own paths move.
+set pins [concat {*}[lmap row { 0 1 2 3 } { slice_clock_pins $row }]]
+set slice_gaps {}
+set stage_delays {}
+foreach corner { slow fast } {
+  set file [open $::env(SLICE_VIEWS)/sf_slice_$corner.insertion]
+  set insertion [lindex [read $file] 1]
+  close $file
+  set slices [expr { [tcl::mathop::+ {*}[lmap pin $pins { pin_arrival $pin $corner }]] / [llength $pins] \
+    + $insertion }]
+  lappend slice_gaps [expr { [mean_clock_arrival clk $corner] - $slices }]
+  lappend stage_delays [expr { [pin_arrival [get_pins axi_delay_2/Y] $corner] \
+    - [pin_arrival [get_pins axi_delay_1/Y] $corner] }]
+}
+utl::info FLW 869 [format "Slice registers clocked %.1f ps (slow) and %.1f ps (fast) ahead of the spine's." \
+  {*}$slice_gaps]
+set stages [expr { max(0, int(floor(min([lindex $slice_gaps 0] / [lindex $stage_delays 0], \
+  [lindex $slice_gaps 1] / [lindex $stage_delays 1])))) }]
+global_route -start_incremental
+foreach pin $pins {
+  set number [regsub -all {\D} [get_full_name [get_cells -of_objects $pin]] ""]
+  for { set index 1 } { $index <= $stages } { incr index } {
+    leaf_stage $pin "slice${number}_align_$index"
+  }
+}
+utl::info FLW 870 "$stages stages ahead of each slice's leaf clock buffer."
+if { $stages > 0 } {
+  routed_again
+  report_slice_clocks
+} else {
+  global_route -end_incremental
+}
