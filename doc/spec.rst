@@ -519,8 +519,9 @@ arbiters, all hang on the tap of row 0, so that the paths from the arbiters'
 buffers to their output registers stay inside one tree, and those beside rows 2 and
 3 on the tap of their row (run 032). Each slice builds its own tree. Below each tap
 the tree of the top is balanced against the insertion delay of the slices, taken
-from their timing views (274 to 336 ps at SS, run 020), which gives the top
-registers and the slice port registers the same clock arrival. The macros' clock
+from their timing views (274 to 336 ps at SS, run 020). The tree builder takes
+the latest register of a slice as its target, so the top's registers come out
+level with the slices' latest registers rather than with their mean. The macros' clock
 pins hang on the register tree beside the registers that drive them, not on a
 separate early branch, which keeps their hold padding small.
 
@@ -539,6 +540,15 @@ are added at the taps and at the end of the axi_clk chain to bring them in line 
 022). axi_clk is brought 25 ps ahead of the mean of the clk registers at each corner,
 because sign-off's extraction puts more delay on the axi_clk chain than on the clk
 tree, and the CSR's crossings from axi_clk to clk need it (run 032). tck reaches sf_tap and the segment of each slice.
+
+Last, the slices' registers, which are four fifths of the block's, are set
+against the top's. Each slice's view records the mean arrival of its registers
+behind its clk pin, and BUFx4f stages go ahead of each slice's leaf clock buffer,
+as many as keep the slices' registers ahead of the top's at both corners. One
+stage moves them 21 ps later at SS and 10 ps at FF, which leaves them 2 ps ahead
+at SS and 13 ps at FF. The mean over all registers, from which the block's port
+budgets count when it is timed flat, then lies within 11 ps of the top's own
+mean, which sign-off uses (run 035).
 
 7.3 Resets
 ----------
