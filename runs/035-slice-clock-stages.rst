@@ -27,15 +27,15 @@ The experiment of run 034 put a stage between each slice's leaf clock
 buffer and its clk pin and then ran the setup and hold repair again. Read
 again for this run, its flat paths show two things that its record missed.
 The stage drove the slice's clock input and cost 41 ps at SS on that cell
-alone, so the slices ended later than the spine's registers at SS. And the
-repair took 353 hold buffers off and padded again, which left two hold
-cells (95 ps at SS) on the path from ``dec1_ready`` into
-``u_dec1_arb.out_data_q[0]``. Its setup miss came from those two changes,
-not from the ready path's window.
+alone, twice the 20 ps that the record gave. And the repair took 353 hold
+buffers off and padded again, which left two hold cells (95 ps at SS) on
+the path from ``dec1_ready`` into ``u_dec1_arb.out_data_q[0]``, its worst
+setup path. Both lengthen that path at SS, so the experiment did not
+measure the ready paths' own window.
 
 Per end, that window is wide enough. Of the 25 ends that missed hold flat,
-the worst in sign-off terms still kept 12.5 ps of setup at SS
-(``u_dec0_arb.out_data_q[0]``), and the end that missed by 4.9 ps kept
+the worst in sign-off terms still kept 12.3 ps of setup at SS
+(``u_dec1_arb.out_data_q[61]``), and the end that missed by 4.9 ps kept
 24.1 ps.
 
 2. Fix
@@ -142,6 +142,9 @@ with the IR drop scaled to 1.25 times full lookup at 2.39% against 3.0%.
 A stage's delay grows about twice as much from FF to SS as the gap it
 closes, so one stage cannot level the slices with the spine at both
 corners. The slices stay 1.9 ps ahead of the spine's registers at SS and
-12.9 ps at FF, and the flat hold margin on the ready paths is 4.4 ps. The stage count reads
-the slices' mean from views written on the slice alone, which put the gap
-6 ps wider at SS than flat timing shows.
+12.9 ps at FF, and the flat hold margin on the ready paths is 4.4 ps. The
+stage count reads the slices' mean from views written on the slice alone,
+which put the gap 6 ps wider at SS than flat timing shows. The ready paths
+were not padded per end, which the window would allow. The mean arrival
+of the slices' registers in the experiment of run 034 was not measured,
+and its layout was not kept.
