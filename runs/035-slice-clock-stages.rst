@@ -148,3 +148,10 @@ which put the gap 6 ps wider at SS than flat timing shows. The ready paths
 were not padded per end, which the window would allow. The mean arrival
 of the slices' registers in the experiment of run 034 was not measured,
 and its layout was not kept.
+
+Read again for this run, the segment's RTL shows that the slice's surviving
+mutant 13 is not unseen at the slice's own ports, as run 034 gave it. Its
+synchronizer stage differs until the second tck edge after trst_n, and
+IJTAG controls that shift a 1 into SIB1, update and capture in those two
+edges would carry the difference to ``ijtag_so``. The top's TAP cannot
+drive them so, and the bench drives the slice only from the top.
