@@ -132,6 +132,14 @@ power (estimate)                    482.9 mW            482.9 mW
 static IR, VDD and VSS (estimate)   1.35%, 1.65%        1.35%, 1.65%
 ==================================  ==================  ==================
 
+A second draw of DRC windows (``--only drc --seed 2``, 13 jobs, its own
+output folder) then passed on the same layout. It judged another 583
+windows, and how many of them the first draw had held was not counted::
+
+  PASS  drc          3 of 3 items passed, 4478 s
+          note: the deck ran on 583 of the die's 2914 windows; --seed draws others
+          note: 774588 markers lie in 16 rules that stock blocks break too, and are not judged
+
 Every one of the project's checks then passed on the new layout (``make
 check-NAME`` one at a time beside the sign-off run, ``check-ir`` after it),
 with the IR drop scaled to 1.25 times full lookup at 2.39% against 3.0%.
