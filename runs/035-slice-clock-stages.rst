@@ -143,6 +143,9 @@ windows, and how many of them the first draw had held was not counted::
 Every one of the project's checks then passed on the new layout (``make
 check-NAME`` one at a time beside the sign-off run, ``check-ir`` after it),
 with the IR drop scaled to 1.25 times full lookup at 2.39% against 3.0%.
+After the sign-off runs, ``make checks`` gave ``10 passed, 0 failed`` with
+the same figures, and ``make checks-bad`` saw each of the ten checks fail
+on its bad input.
 
 5. Not checked
 ==============
