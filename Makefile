@@ -9,6 +9,7 @@ include tools/pnr_top.mk
 include mk/model.mk
 include mk/checks.mk
 include mk/handoff.mk
+include mk/unit.mk
 
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 4
@@ -35,9 +36,9 @@ all:
 
 # Bench, mutants and the rules of the configuration at both levels, the
 # slice through placement with its floorplan check, equivalence of the RTL
-# with the synthesized netlist and of that with the placed one, and the
-# early checks of both levels.
-ci: ci-bench ci-flow ci-early
+# with the synthesized netlist and of that with the placed one, the early
+# checks of both levels, and the unit benches.
+ci: ci-bench ci-flow ci-early unit
 
 # The slice is tested where it stands in the top's bench, so its mutants
 # and coverage are drawn and measured at the top, over every module.

@@ -16,8 +16,10 @@ module mekong_sf_top_tb;
   localparam logic [2:0] CMP_DONE    = 3'd0;
   localparam logic [2:0] CMP_INV_ACK = 3'd1;
 
-  localparam int LATENCY_NEAR = 8;
-  localparam int LATENCY_FAR  = 9;
+  localparam int LATENCY_NEAR = 9;
+  localparam int LATENCY_FAR  = 10;
+
+  localparam int TRACKER_ENTRIES = 20;
 
   // --------------------------------------------------------------------------
   // Clocks
@@ -62,9 +64,9 @@ module mekong_sf_top_tb;
   // Design
   // --------------------------------------------------------------------------
 
-  logic          rst_n = 1'b0;
-  logic          axi_rst_n = 1'b0;
-  logic          trst_n = 1'b0;
+  logic          rst_n = 1'b1;
+  logic          axi_rst_n = 1'b1;
+  logic          trst_n = 1'b1;
   logic          req0_valid = 1'b0;
   logic          req0_ready;
   logic [63:0]   req0_data = '0;
@@ -201,14 +203,18 @@ module mekong_sf_top_tb;
   // Completion credits
   // --------------------------------------------------------------------------
 
-  int credits = 0;
-  int credit_pulses = 0;
+  // The port flops clear at the first edge of reset, so pulses count from
+  // the edge after it. The sender's count stays zero while rst_n is low.
+  int   credits = 0;
+  int   credit_pulses = 0;
+  logic reset_edge = 1'b0;
 
   always @(posedge clk) begin
-    if (cmp_credit) begin
-      credits++;
+    if (reset_edge && cmp_credit) begin
       credit_pulses++;
+      if (rst_n) credits++;
     end
+    if (!rst_n) reset_edge <= 1'b1;
   end
 
   task automatic send_completion(input logic [2:0] kind, input logic [8:0] handle,
@@ -287,7 +293,7 @@ module mekong_sf_top_tb;
     line = {37'd0, 6'd6, slice};
     request_decision(request(line, 6'd12, OP_WRITE, 8'h47), latency, decision);
     $display("slice %0d write miss: latency %0d, kind %0d", slice, latency, decision[19:17]);
-    check(latency == expected + 1, "BCAST_INV latency");
+    check(latency == expected, "BCAST_INV latency");
     check(decision[19:17] == KIND_BCAST_INV, "BCAST_INV kind");
     check(decision[25:20] == 6'd12, "BCAST_INV target");
     check(decision[8:0] == {slice, 6'd63}, "BCAST_INV handle");
@@ -479,7 +485,12 @@ module mekong_sf_top_tb;
   int          reset_edges;
 
   initial begin
-    // Reset: the handshake outputs stay low and no credit leaves
+    // Reset: the handshake outputs stay low and no credit leaves. The resets
+    // fall just after time zero, so that their asynchronous assertion acts.
+    #0.1;
+    rst_n     = 1'b0;
+    axi_rst_n = 1'b0;
+    trst_n    = 1'b0;
     repeat (8) @(posedge clk);
     check(!cmp_credit && !req0_ready && !req1_ready && !dec0_valid && !dec1_valid,
           "ports closed in reset");
@@ -525,7 +536,7 @@ module mekong_sf_top_tb;
     axi_read(16'h0000, read_data, response);
     check(read_data == 32'h5346_0100 && response == 2'b00, "ID");
     axi_read(16'h000C, read_data, response);
-    check(read_data[23:8] == 16'h0808 && read_data[7:0] != 8'd0, "PARAM");
+    check(read_data[23:8] == 16'h0808 && read_data[7:0] == 8'(TRACKER_ENTRIES), "PARAM");
     axi_read(16'h0004, read_data, response);
     check(read_data == 32'd1, "CTRL reset value");
     axi_write(16'h0004, 32'd0, response);
@@ -583,16 +594,16 @@ module mekong_sf_top_tb;
     check(dr_out[15:0] == 16'hFF00, "MBIST_ACCESS chain of 8 bits");
 
     if (errors == 0) begin
-      $display("PASS");
+      $display("UNIT PASS mekong_sf_top_tb");
     end else begin
-      $display("FAIL: %0d errors", errors);
+      $display("UNIT FAIL mekong_sf_top_tb: %0d errors", errors);
     end
     $finish;
   end
 
   initial begin
     #400000;
-    $display("FAIL: watchdog");
+    $display("UNIT FAIL mekong_sf_top_tb: watchdog");
     $finish;
   end
 

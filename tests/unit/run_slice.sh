@@ -5,18 +5,7 @@
 
 set -u
 cd "$(dirname "$0")/../.."
-
-out=build/unit
-mkdir -p $out
-
-cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-if [ ! -f "$cells" ]; then
-  echo "kit cell models not found: $cells"
-  echo "0 passed, 1 failed"
-  exit 1
-fi
-
-options="--binary --timing -j 4 --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN"
+source tests/unit/bench.sh
 
 sources="tb/models/sf_fault_pkg.sv tb/models/fakeram_256x128.sv
   rtl/sf_pkg.sv rtl/sf_cdc_sync.sv rtl/sf_clock_gate.sv rtl/sf_secded.sv rtl/sf_tag_ram.sv
@@ -24,33 +13,18 @@ sources="tb/models/sf_fault_pkg.sv tb/models/fakeram_256x128.sv
   rtl/sf_slice_io.sv rtl/sf_slice_pipe.sv rtl/sf_lane_stage.sv rtl/sf_mbist.sv rtl/sf_ijtag_seg.sv
   rtl/sf_slice.sv tests/unit/sf_slice_tb.sv"
 
-passed=0
-failed=0
+# The package's tracker size, then the smallest and largest accepted
+build_bench sf_slice_tb sf_slice_tb "" $sources
+build_bench sf_slice_tb_16 sf_slice_tb -GENTRIES=16 $sources
+build_bench sf_slice_tb_48 sf_slice_tb -GENTRIES=48 $sources
 
-# Seeds at the planned tracker size, then the smallest and largest sizes
-for run in "32 1" "32 2" "32 3" "16 4" "48 5"; do
+for run in "sf_slice_tb 1" "sf_slice_tb 2" "sf_slice_tb 3" "sf_slice_tb 4" \
+           "sf_slice_tb_16 5" "sf_slice_tb_16 6" "sf_slice_tb_48 7" "sf_slice_tb_48 8"; do
   set -- $run
-  entries=$1
-  seed=$2
-  build=$out/sf_slice_tb_$entries
-  if [ ! -x $build/sim ]; then
-    if ! verilator $options -GENTRIES=$entries --top-module sf_slice_tb -Mdir $build -o sim \
-         $sources -v "$cells" > $build.build.log 2>&1; then
-      echo "sf_slice_tb with $entries entries: build failed, see $build.build.log"
-      failed=$((failed + 1))
-      continue
-    fi
-  fi
-  log=$out/sf_slice_tb_${entries}_$seed.log
-  $build/sim +seed=$seed +verilator+rand+reset+2 > $log 2>&1
-  if [ $? -eq 0 ] && grep -q "^UNIT PASS" $log; then
-    passed=$((passed + 1))
-  else
-    failed=$((failed + 1))
-  fi
-  echo "entries $entries, seed $seed:"
-  grep -E "^(UNIT|reset sweep|read miss|decided|cover)|ERROR" $log | head -8
+  run_bench $1 $1_seed$2 +seed=$2 +verilator+seed+$2
+  echo "$1, seed $2:"
+  grep -E "^(UNIT|tracker|reset sweep|read miss|BIST|decided)|ERROR" $out/$1_seed$2.log | head -12
 done
 
-echo "$passed passed, $failed failed"
+echo "slice: $passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -17,7 +17,7 @@ module sf_slice_tb #(
   logic          clk = 1'b0;
   logic          rst_n = 1'b0;
   logic          tck = 1'b0;
-  logic          trst_n = 1'b0;
+  logic          trst_n = 1'b1;
   logic [575:0]  lane_in = '0;
   logic [575:0]  lane_out;
   logic [7:0]    scan_out;
@@ -35,12 +35,21 @@ module sf_slice_tb #(
   logic [5:0]    cmp_entry = '0;
   logic          ready;
   logic          bist_active;
-  logic [6:0]    evt;
+  logic [7:0]    evt;
   logic [8:0]    err_set;
   logic [2:0]    err_way;
+  logic          ijtag_sel = 1'b0;
+  logic          ijtag_reset = 1'b0;
+  logic          ijtag_capture = 1'b0;
+  logic          ijtag_shift = 1'b0;
+  logic          ijtag_update = 1'b0;
+  logic          ijtag_lock = 1'b0;
+  logic          ijtag_si = 1'b0;
   logic          ijtag_so;
+  logic          tck_run = 1'b0;
 
   always #0.5 clk = ~clk;
+  always #10 if (tck_run) tck = ~tck;
 
   sf_slice #(
     .TRACKER_ENTRIES (ENTRIES)
@@ -55,8 +64,9 @@ module sf_slice_tb #(
     .bc_valid (bc_valid), .bc_data (bc_data), .bc_credit (bc_credit),
     .cmp_valid (cmp_valid), .cmp_entry (cmp_entry),
     .ready (ready), .bist_active (bist_active), .evt (evt), .err_set (err_set), .err_way (err_way),
-    .ijtag_sel (1'b0), .ijtag_reset (1'b0), .ijtag_capture (1'b0), .ijtag_shift (1'b0),
-    .ijtag_update (1'b0), .ijtag_lock (1'b0), .ijtag_si (1'b0), .ijtag_so (ijtag_so)
+    .ijtag_sel (ijtag_sel), .ijtag_reset (ijtag_reset), .ijtag_capture (ijtag_capture),
+    .ijtag_shift (ijtag_shift), .ijtag_update (ijtag_update), .ijtag_lock (ijtag_lock),
+    .ijtag_si (ijtag_si), .ijtag_so (ijtag_so)
   );
 
   int unsigned cycle = 0;
@@ -105,7 +115,7 @@ module sf_slice_tb #(
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      credits = 4;
+      credits = 6;
     end else if (req_credit) begin
       credits++;
     end
@@ -386,10 +396,16 @@ module sf_slice_tb #(
   // Event and error counters
   // ==========================================================================
 
-  int unsigned evt_count [7];
+  int unsigned evt_count [8];
+  logic [8:0]  uncorrected_set;
+  logic [2:0]  uncorrected_way;
   always @(posedge clk) begin
-    for (int i = 0; i < 7; i++) begin
+    for (int i = 0; i < 8; i++) begin
       if (rst_n && evt[i]) evt_count[i]++;
+    end
+    if (rst_n && evt[EVT_ECC_UNCORRECTED]) begin
+      uncorrected_set <= err_set;
+      uncorrected_way <= err_way;
     end
   end
 
@@ -449,20 +465,172 @@ module sf_slice_tb #(
     rst_n <= 1'b1;
   endtask
 
+  task automatic random_requests(input int unsigned count, input bit crowded);
+    for (int n = 0; n < count; n++) begin
+      int unsigned r;
+      logic [3:0]  op;
+      int unsigned set;
+      r   = $urandom_range(99);
+      op  = (r < 40) ? OP_READ : (r < 75) ? OP_WRITE : (r < 98) ? OP_RELEASE : 4'd12;
+      set = crowded ? 40 + 256 * $urandom_range(1) : 40 + 256 * $urandom_range(1) + $urandom_range(2);
+      send(make_line($urandom_range(crowded ? 19 : 11), set), 6'($urandom_range(3)), op,
+           1'($urandom_range(1)));
+      if ($urandom_range(3) == 0) @(negedge clk);
+    end
+  endtask
+
+  // ==========================================================================
+  // IJTAG segment
+  // ==========================================================================
+
+  // Scan of the open segment: bit 0 SIB1, bit 1 START, bit 2 DONE, bits 10:3
+  // PASS, bit 11 SIB2
+  localparam logic [11:0] CSR_OPEN  = 12'h001;
+  localparam logic [11:0] CSR_START = 12'h003;
+
+  int unsigned update_cycle;
+  int unsigned ready_rise_cycle;
+  int unsigned ready_fall_cycle;
+  logic        ready_q = 1'b0;
+
+  always @(negedge tck) begin
+    if (ijtag_sel && ijtag_update) update_cycle = cycle;
+  end
+
+  always @(posedge clk) begin
+    ready_q <= ready;
+    if (ready && !ready_q) ready_rise_cycle <= cycle;
+    if (!ready && ready_q) ready_fall_cycle <= cycle;
+  end
+
+  // Controls change just after the rising edge, as the TAP state does
+  task automatic tck_cycle();
+    @(posedge tck);
+    #1;
+  endtask
+
+  // Shift-DR, Exit1-DR and Update-DR. Bit k of data_in ends in the place of
+  // bit k of data_out, the k-th bit seen at ijtag_so.
+  task automatic ijtag_shift_update(input int length, input logic [11:0] data_in,
+                                    output logic [11:0] data_out);
+    data_out    = '0;
+    ijtag_shift = 1'b1;
+    for (int k = 0; k < length; k++) begin
+      ijtag_si = data_in[k];
+      @(negedge tck);
+      data_out[k] = ijtag_so;
+      tck_cycle();
+    end
+    ijtag_shift  = 1'b0;
+    tck_cycle();
+    ijtag_update = 1'b1;
+    tck_cycle();
+    ijtag_update = 1'b0;
+  endtask
+
+  task automatic ijtag_scan(input int length, input logic [11:0] data_in, output logic [11:0] data_out);
+    ijtag_capture = 1'b1;
+    tck_cycle();
+    ijtag_capture = 1'b0;
+    ijtag_shift_update(length, data_in, data_out);
+  endtask
+
+  function automatic string csr_text(input logic [11:0] status);
+    return $sformatf("SIB1 %b START %b DONE %b PASS %02h SIB2 %b", status[0], status[1], status[2],
+                     status[10:3], status[11]);
+  endfunction
+
+  task automatic bist_case();
+    logic [11:0] status;
+    int unsigned polls;
+    int unsigned start_cycle;
+
+    // Open SIB1, then set START
+    trst_n = 1'b1;
+    #5;
+    tck_run   = 1'b1;
+    ijtag_sel = 1'b1;
+    tck_cycle();
+    ijtag_scan(1, CSR_OPEN, status);
+    if (status[0] !== 1'b0) fail("SIB1 open after trst_n");
+    ijtag_scan(12, CSR_START, status);
+    start_cycle = update_cycle;
+    if (status[2:0] !== 3'b001 || status[11] !== 1'b0) fail($sformatf("first CSR capture: %s", csr_text(status)));
+
+    // Slice closed for the run
+    if (ready || !bist_active) fail("slice still accepts requests after START");
+    $display("BIST: ready low %0d cycles after the START update", ready_fall_cycle - start_cycle);
+
+    // Poll DONE, writing START 1 again
+    polls = 0;
+    do begin
+      repeat (20) tck_cycle();
+      ijtag_scan(12, CSR_START, status);
+      polls++;
+    end while (!status[2] && polls < 40);
+    $display("BIST: ready again %0d cycles after the START update; %s", ready_rise_cycle - start_cycle,
+             csr_text(status));
+    if (status !== {1'b0, 8'hff, 3'b111}) fail($sformatf("capture at DONE: %s", csr_text(status)));
+    if (!ready || bist_active) fail("slice not open again at DONE");
+    if (ready_rise_cycle - start_cycle > 4000 + 4) fail("BIST run over 4,000 cycles");
+
+    // trst_n with tck stopped low. It clears START, so the engine drops DONE
+    // long before tck runs again.
+    @(negedge tck);
+    tck_run   = 1'b0;
+    ijtag_sel = 1'b0;
+    #30;
+    trst_n = 1'b0;
+    #15;
+    trst_n = 1'b1;
+    #100;
+
+    // Earliest capture after trst_n, at the second tck edge: a 1 shifts into
+    // SIB1 at the first edge and is updated at the falling edge. A TAP cannot
+    // move this fast, only the slice's own ports. The DONE captured there left
+    // the synchronizer's first stage at the first edge, so it must be that
+    // stage's reset value and not the DONE from before trst_n.
+    ijtag_sel   = 1'b1;
+    ijtag_shift = 1'b1;
+    ijtag_si    = 1'b1;
+    tck_run     = 1'b1;
+    @(posedge tck);
+    #1;
+    ijtag_shift  = 1'b0;
+    ijtag_update = 1'b1;
+    @(negedge tck);
+    #1;
+    ijtag_update  = 1'b0;
+    ijtag_capture = 1'b1;
+    tck_cycle();
+    ijtag_capture = 1'b0;
+    ijtag_shift_update(12, CSR_OPEN, status);
+    $display("BIST: capture at the second tck edge after trst_n: %s", csr_text(status));
+    if (status !== {1'b0, 8'hff, 3'b001}) fail($sformatf("capture at the second tck edge after trst_n: %s", csr_text(status)));
+
+    // Close SIB1
+    ijtag_scan(12, 12'h000, status);
+    if (status !== {1'b0, 8'hff, 3'b001}) fail($sformatf("capture after trst_n: %s", csr_text(status)));
+    ijtag_sel = 1'b0;
+    @(negedge tck);
+    tck_run = 1'b0;
+  endtask
+
   int unsigned reset_cycle;
   int unsigned ready_cycle;
   logic [45:0] a;
   logic [45:0] b;
   int unsigned mark;
-  int          held_entry;
+  int unsigned done_mark;
 
   initial begin
     int seed;
-    int unsigned count;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
+    $display("tracker entries %0d", ENTRIES);
 
-    trst_n <= 1'b0;
+    // trst_n acts on its falling edge with tck stopped
+    #0.2 trst_n = 1'b0;
     do_reset();
     reset_cycle = cycle;
     while (!ready) @(negedge clk);
@@ -510,12 +678,14 @@ module sf_slice_tb #(
 
     $display("[%0d] Protocol errors", cycle);
     // Protocol errors: DONE of a free entry, reserved opcode
-    mark = evt_count[EVT_PROTOCOL_ERROR];
-    extra_done_entry = 6'd20;
+    mark      = evt_count[EVT_PROTOCOL_ERROR];
+    done_mark = evt_count[EVT_DONE_ERROR];
+    extra_done_entry = 6'(ENTRIES - 1);
     extra_done_valid = 1'b1;
     send(b, 6'd9, 4'd11, 1'b0);
     wait_quiet(100);
-    if (evt_count[EVT_PROTOCOL_ERROR] - mark != 2) fail("protocol errors not both counted");
+    if (evt_count[EVT_PROTOCOL_ERROR] - mark != 1) fail("reserved opcode not counted once as a request error");
+    if (evt_count[EVT_DONE_ERROR] - done_mark != 1) fail("DONE of a free entry not counted once as a DONE error");
 
     $display("[%0d] Fill one set", cycle);
     // Fill one set: eight write misses, then a ninth while all ways are busy
@@ -559,7 +729,7 @@ module sf_slice_tb #(
       wait_quiet(200);
       word = u_dut.u_tag_array.g_bank[1].g_pair[0].u_ram.u_macro.mem[44];
       if (evt_count[EVT_ECC_UNCORRECTED] != mark + 1) fail("uncorrectable error not reported");
-      if (err_set != 9'd300 || err_way != 3'd0) fail("uncorrectable error logged at the wrong place");
+      if (uncorrected_set != 9'd300 || uncorrected_way != 3'd0) fail("uncorrectable error logged at the wrong place");
       if (word[63:0] != '0) fail("uncorrectable way not cleared");
     end
 
@@ -605,24 +775,22 @@ module sf_slice_tb #(
     for (int phase = 0; phase < 3; phase++) begin
       credit_delay_max = (phase == 1) ? 25 : 3;
       done_delay_max   = (phase == 0) ? 30 : (phase == 1) ? 5 : 400;
-      count = 1500;
-      for (int n = 0; n < count; n++) begin
-        int unsigned r;
-        logic [3:0]  op;
-        int unsigned set;
-        r   = $urandom_range(99);
-        op  = (r < 40) ? OP_READ : (r < 75) ? OP_WRITE : (r < 98) ? OP_RELEASE : 4'd12;
-        set = (phase == 2) ? 40 + 256 * $urandom_range(1) : 40 + 256 * $urandom_range(1) + $urandom_range(2);
-        send(make_line($urandom_range(phase == 2 ? 19 : 11), set), 6'($urandom_range(3)), op,
-             1'($urandom_range(1)));
-        if ($urandom_range(3) == 0) @(negedge clk);
-      end
+      random_requests(1500, phase == 2);
       wait_quiet(40000);
     end
 
-    $display("decided %0d of %0d requests; events lookup %0d hit %0d miss %0d evict %0d ecc %0d/%0d proto %0d",
+    // BIST, then traffic on the emptied slice
+    $display("[%0d] BIST and trst_n", cycle);
+    bist_case();
+    owner.delete();
+    credit_delay_max = 3;
+    done_delay_max   = 30;
+    random_requests(300, 1'b0);
+    wait_quiet(10000);
+
+    $display("decided %0d of %0d requests; events lookup %0d hit %0d miss %0d evict %0d ecc %0d/%0d proto %0d/%0d",
              decided, sent_count, evt_count[0], evt_count[1], evt_count[2], evt_count[3],
-             evt_count[4], evt_count[5], evt_count[6]);
+             evt_count[4], evt_count[5], evt_count[6], evt_count[7]);
     $display("cover: linked %0d ready-at-once %0d (same cycle %0d) wait-set %0d (woken at once %0d) ecc stall %0d replays %0d",
              cover_linked, cover_ready_now, cover_same_cycle_free, cover_wait_set, cover_wait_set_woken, cover_stall, cover_replay);
     $display("cover: write backlog stalls %0d tracker-full stalls %0d decision-slot stalls %0d",
