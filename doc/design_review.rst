@@ -53,9 +53,10 @@ DR-08  Completion credits were lost across a reset of clk    serious   The sende
        alone, and a completion sent in the first cycle                 cmp_credit is low in reset, and 8 credits return    mid-traffic and of a completion sent at
        after reset was dropped.                                        after the internal reset ends.                      the first credit
 DR-09  With all flops on synchronous resets, trst_n with     serious   The TAP, IR, segment-insertion bits, update stages  +test=bist, case of trst_n with tck
-       tck stopped reset nothing, so a BIST start bit could            and lc_test_disable synchronizer reset              stopped, and the four-state reset
-       power up set while lc_test_disable was high.                    asynchronously on trst_n, and the synchronizer      simulation
-                                                                       resets to 1.
+       tck stopped reset nothing, so a BIST start bit could            and lc_test_disable synchronizer reset              stopped, the four-state reset
+       power up set while lc_test_disable was high.                    asynchronously on trst_n, and the synchronizer      simulation, and the slice unit bench
+                                                                       resets to 1.                                        (make unit), case of a capture two tck
+                                                                                                                           edges after trst_n
 DR-10  Each top scan_out was driven by a slice's lockup      serious   Each top segment ends in a lockup latch, and each   sign-off slack and sdc checks in shift
        latch, which changes on the falling edge, so the 5              top chain ends in a rising-edge scan flop beside    mode at both levels, and the scan shift
        ns shift budget at 100 MHz failed by about 0.1 ns               scan_out.                                           simulation through each chain
@@ -65,8 +66,8 @@ DR-11  VDD and VSS bumps on two 50 um grids offset by 25 um  serious   One 50 um
        give a 25 um bump pitch, against the required 50 um.            IR limit is split 0.5% slice and 2.5% top, with     levels, and the IR scaling script for
                                                                        sign-off limits of 0.4% and 2.0%.                   the heavier load
 DR-12  The latency count was one short. A write miss from    moderate  The request-side spine register is removed, and     +test=latency, figure
-       rows 2 and 3 took exactly 11 cycles, with a spine               the latencies are 8, 9 and 10 cycles.               decision_latency_cycles against 11
-       register on both the request and the decision side.
+       rows 2 and 3 took exactly 11 cycles, with a spine               the latencies are 8, 9 and 10 cycles. The arbiter   decision_latency_cycles against 11
+       register on both the request and the decision side.             buffer (spec section 5.2) made them 9 and 10.
 DR-13  Hold buffers on the macros' 138 inputs (50 ps hold)   moderate  TRACKER_ENTRIES still follows the synthesized       sign-off size and slack checks (hold at
        and on shift paths are not counted at synthesis, so             count, the placed count is recorded beside it, and  FF), and runs 001, 012, 020 and 022
        the placed count can exceed the plan by about a                 the macros' clock pins hang on the register tree.

@@ -330,24 +330,27 @@ Without contention a request passes the registers below. The latency is the numb
 of clk edges from the transfer of the request to the first edge at which its
 decision is valid at the port, which equals the number of registers passed.
 
-=======================  =========  =========  =====================  =====================
-Register                 Rows 0, 1  Rows 2, 3  Write miss, rows 0, 1  Write miss, rows 2, 3
-=======================  =========  =========  =====================  =====================
-request port register    1          1          1                      1
-distributor register     1          1          1                      1
-P0 to P4                 5          5          5                      5
-spine register           0          1          0                      1
-broadcast slot register  0          0          1                      1
-decision port register   1          1          1                      1
-Total cycles             8          9          9                      10
-=======================  =========  =========  =====================  =====================
+=======================  =========  =========
+Register                 Rows 0, 1  Rows 2, 3
+=======================  =========  =========
+request port register    1          1
+distributor register     1          1
+P0 to P4                 5          5
+spine register           0          1
+arbiter buffer           1          1
+decision port register   1          1
+Total cycles             9          10
+=======================  =========  =========
 
-The limit is 11 cycles, and the latency run of the testbench measures 10 at worst on
-the RTL of commit f7c8ba9. The distributor reaches each row in one cycle of plain
-wire, and an empty arbiter buffer passes a decision straight to the output register.
-Neither adds a cycle. The pass-through is the worst functional path of the top once
-the clock tree is in (run 021, -191.8 ps). A register in its place would add a cycle
-to every latency above and bring a write miss of rows 2 and 3 to the limit.
+The same count holds for every decision. The BCAST_INV of a write miss enters the
+broadcast slot register in place of the arbiter buffer, so it takes as long as any
+other decision. The limit is 11 cycles, and the latency run of the testbench
+measures 10 at worst (run 032). The distributor reaches each row in one cycle of
+plain wire. Every slice decision is registered in the arbiter's buffer before the
+round robin chooses it, because the pass-through from a slice's decision register
+into the output register missed timing after routing by 57 to 139 ps (runs 021 and
+022). That buffer costs every decision one cycle and leaves a write miss of rows 2
+and 3 one cycle inside the limit.
 
 5.3 Credits
 -----------
@@ -559,9 +562,9 @@ its domain. Each slice registers its rst_n once at the pin before fanning it out
 because the reset would otherwise have to reach about 5,200 flops within the 359 ps
 that the slice keeps of an input path (section 10.3). The extra cycle is hidden
 behind the invalidation sweep. The TAP state, the IR, the segment-insertion bits,
-the update stages and the lc_test_disable synchronizer reset asynchronously on
-trst_n (DFFASRHQNx1), so trst_n works with tck stopped. The lc_test_disable
-synchronizer resets to 1.
+the update stages, the lc_test_disable synchronizer and each slice's synchronizer
+of the BIST DONE into tck reset asynchronously on trst_n (DFFASRHQNx1), so trst_n
+works with tck stopped. The lc_test_disable synchronizer resets to 1, the others to 0.
 
 8. Power
 ========
