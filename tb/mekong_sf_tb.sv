@@ -2364,6 +2364,81 @@ module mekong_sf_tb;
       probe(full);
     endtask
 
+    // Wake-ups for a freed broadcast slot
+    // The slot frees in cycle f, and one waiting write miss is woken per
+    // cycle until the first one woken takes the slot. That miss is ready in
+    // f + 1, leaves the registered replay choice for P1 in f + 2 and takes
+    // the slot at P3 in f + 4, so at most five misses are woken. A miss
+    // woken after it finds the slot taken, and is back in its entry only
+    // after f + 4. No new write miss is sent meanwhile, so the take is one
+    // of these replays.
+    task automatic wake_in_turn(input int slice);
+      localparam int WAKE_CYCLES = 5;
+      int             misses[$];
+      int             taken = 0;
+      int             txn = 0;
+      logic [31:0]    count_start = '0;
+      logic [31:0]    count_end = '0;
+      decision_word_t d;
+
+      // Slot taken, acknowledgments held
+      hold_all_acks = 1'b1;
+      enqueue(0, line_in(slice, 420), 1, OP_WRITE, txn);
+      wait_decision(0, txn, BCAST_INV, d);
+
+      // Waiting misses
+      // The last one finds the two entries that P1 reserves for a new
+      // request, and leaves one for the replays.
+      for (int i = 0; i < model.tracker_entries - 2; i++) begin
+        enqueue(i % 2, line_in(slice, 421 + i), 2 + i, OP_WRITE, txn);
+        misses.push_back(txn);
+      end
+      foreach (misses[i]) wait_accepted(i % 2, misses[i]);
+      repeat (40) @(posedge clk);
+      foreach (misses[i]) if (decided(i % 2, misses[i])) fail("a write miss was decided while its broadcast slot was busy");
+
+      // One freeing at a time
+      // The acknowledgments of each new broadcast stay held, so the slot
+      // frees once per round.
+      for (int round = 0; round < misses.size(); round++) begin
+        int     waiting = misses.size() - round;
+        int     bound = waiting < WAKE_CYCLES ? waiting : WAKE_CYCLES;
+        longint lookups = 0;
+        csr_read(counter_address(slice, LOOKUPS), count_start);
+        release_acks();
+        taken = round;
+        for (int waited = 0; taken == round && waited < 600; waited++) begin
+          @(posedge clk);
+          taken = 0;
+          foreach (misses[i]) if (has_decision(i % 2, misses[i], BCAST_INV)) taken++;
+        end
+        repeat (64) @(posedge clk);
+        taken = 0;
+        foreach (misses[i]) if (has_decision(i % 2, misses[i], BCAST_INV)) taken++;
+        csr_read(counter_address(slice, LOOKUPS), count_end);
+        lookups = longint'(count_end - count_start);
+        if (round == 0) begin
+          note($sformatf("slice %0d: %0d lookups at the first freeing of the broadcast slot with %0d misses waiting",
+                         slice, lookups, waiting));
+        end
+        if (taken != round + 1) begin
+          fail($sformatf("slice %0d: %0d write misses took the broadcast slot at freeing %0d, expected 1",
+                         slice, taken - round, round));
+          break;
+        end
+        if (lookups < 1 || lookups > bound) begin
+          fail($sformatf("slice %0d: %0d lookups at freeing %0d of the broadcast slot with %0d misses waiting, expected 1 to %0d",
+                         slice, lookups, round, waiting, bound));
+        end
+      end
+
+      // Remaining broadcasts
+      hold_all_acks = 1'b0;
+      release_acks();
+      foreach (misses[i]) wait_decision(i % 2, misses[i], GRANT, d, 3000);
+      drain(30000);
+    endtask
+
     task automatic test_tracker();
       logic [45:0]    lock = '0;
       logic [45:0]    lines[$];
@@ -2767,6 +2842,9 @@ module mekong_sf_tb;
       // Case (l), crowded tracker in every slice
       for (int s = 0; s < SLICES; s++) crowd_slice(s);
 
+      // Case (m), one wake-up per cycle for a freed broadcast slot
+      for (int s = 0; s < SLICES; s++) wake_in_turn(s);
+
       // DONE for a free entry
       send_completion(CMP_DONE, {3'(TRACKER_SLICE), 6'd7}, 0);
       drain();
@@ -3120,7 +3198,7 @@ module mekong_sf_tb;
       "bist":         max_cycles = 120000;
       "resets":       max_cycles = 30000;
       "csr":          max_cycles = 30000;
-      "tracker":      max_cycles = 80000;
+      "tracker":      max_cycles = 100000;
       "backpressure": max_cycles = 30000;
       "ordering":     max_cycles = 20000;
       default: begin
