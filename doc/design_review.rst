@@ -87,9 +87,9 @@ DR-17  A completion owed from before rst_n frees the entry   serious   None in t
                                                                        home side to discard completions owed from before
                                                                        the reset.
 DR-18  The broadcast slot, reserved at P1 for every WRITE,   serious   The write miss that sends takes the slot at P3. A   +test=throughput, figure
-       held one slice to 0.723 lookups per cycle against               write miss that finds the slot busy waits in its    slice_lookups_per_cycle
-       the required 0.8 (commit f7c8ba9), because every                own tracker entry and is woken when the slot
-       WRITE, hits included, waited while the slot was held            frees.
+       held one slice to 0.723 lookups per cycle against               write miss that finds the slot busy waits in its    slice_lookups_per_cycle, and
+       the required 0.8 (commit f7c8ba9), because every                own tracker entry and is woken when the slot        +test=tracker, case of the wakes at each
+       WRITE, hits included, waited while the slot was held            frees.                                              freeing of the slot
        for 64 cycles or more.
 DR-19  With 4 request credits per slice, the 5-cycle credit  serious   6 request credits and a 6-entry input queue per     +test=throughput, which loads slice 6 in
        loop of rows 2 and 3 (distributor, P0, P1, credit               slice.                                              row 3
@@ -140,10 +140,11 @@ DR-26  When an entry completes, the request woken behind it  serious   The woken
        request's line before it replays. A woken read then
        installs a shared copy beside the owner
        (wake_set_waiter_evicts_line, wake_without_way).
-DR-27  With the fix of DR-26, a write miss woken behind a    serious   Victim choice skips only the ways recorded by       message model, eviction run. No
-       release replays, finds the only way of its set                  other entries, so a replay may use the way of its   testbench case yet.
-       recorded by its own entry and waits on the set,                 own entry.
-       which nothing will wake (replay_blocked_by_own_way).
+DR-27  With the fix of DR-26, a write miss woken behind a    serious   Victim choice skips only the ways recorded by       message model, eviction run. The
+       release replays, finds the only way of its set                  other entries, so a replay may use the way of its   +test=tracker case of a write behind a
+       recorded by its own entry and waits on the set,                 own entry.                                          release also passes with the replay's
+       which nothing will wake (replay_blocked_by_own_way).                                                                own way counted busy, so no bench case
+                                                                                                                           covers it yet
 DR-28  The clear of the event counters left an axi_clk       moderate  The clear is registered once per slice in the clk   +test=csr for the function; the sign-off
        register for all 1,536 counter flops in one clk                 domain before it fans out, one cycle later          slack check of the next top layout
        cycle, and the routed top missed setup by 23.9 ps               (commit a982586).

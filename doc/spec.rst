@@ -206,7 +206,11 @@ request, and the entry that waits behind it. The rules below are binding.
 7. The broadcast slot of slice s is slot s. The write miss that sends the
    broadcast request takes the slot at P3. A write miss that finds the slot busy
    waits in its own entry. While the slot is free, one such write miss is woken
-   per cycle, in turn, until one of them or a new write miss takes it.
+   per cycle, in turn, until one of them or a new write miss takes it. A woken
+   miss is ready in the next cycle and reaches P1 one cycle later through the
+   registered replay candidate, so with the pipeline otherwise idle the first
+   one takes the slot at P3 four cycles after its wake, and at most five are
+   woken for each freeing of the slot.
 8. Each entry is freed by the DONE that names its handle. A replayed request that
    needs no entry frees its own.
 
