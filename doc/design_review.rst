@@ -140,11 +140,10 @@ DR-26  When an entry completes, the request woken behind it  serious   The woken
        request's line before it replays. A woken read then
        installs a shared copy beside the owner
        (wake_set_waiter_evicts_line, wake_without_way).
-DR-27  With the fix of DR-26, a write miss woken behind a    serious   Victim choice skips only the ways recorded by       message model, eviction run. The
-       release replays, finds the only way of its set                  other entries, so a replay may use the way of its   +test=tracker case of a write behind a
-       recorded by its own entry and waits on the set,                 own entry.                                          release also passes with the replay's
-       which nothing will wake (replay_blocked_by_own_way).                                                                own way counted busy, so no bench case
-                                                                                                                           covers it yet
+DR-27  With the fix of DR-26, a write miss woken behind a    serious   Victim choice skips only the ways recorded by       message model, eviction run, and
+       release replays, finds the only way of its set                  other entries, so a replay may use the way of its   +test=tracker, case of a replay whose
+       recorded by its own entry and waits on the set,                 own entry.                                          own way holds another line, which fails
+       which nothing will wake (replay_blocked_by_own_way).                                                                with the replay's own way counted busy
 DR-28  The clear of the event counters left an axi_clk       moderate  The clear is registered once per slice in the clk   +test=csr for the function; the sign-off
        register for all 1,536 counter flops in one clk                 domain before it fans out, one cycle later          slack check of the next top layout
        cycle, and the routed top missed setup by 23.9 ps               (commit a982586).

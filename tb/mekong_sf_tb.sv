@@ -2845,6 +2845,56 @@ module mekong_sf_tb;
       // Case (m), one wake-up per cycle for a freed broadcast slot
       for (int s = 0; s < SLICES; s++) wake_in_turn(s);
 
+      // Case (n), replay whose own way holds another line
+      // Counterexample "Replay blocked by the way it took over"
+      // Seven ways of the set stay busy, and a write miss evicts the eighth
+      // line. A write of that line waits behind the BACK_INV and takes over
+      // its way, which by then holds the newcomer with no entry open. The
+      // replay must evict the newcomer, since every other way is busy.
+      begin
+        logic [45:0] set_lines[$];
+        logic [45:0] newcomer = line_in(TRACKER_SLICE, 290);
+        logic [8:0]  victim_handle = '0;
+        int          miss_txn = 0;
+        int          write_txn = 0;
+        for (int i = 0; i < WAYS; i++) begin
+          set_lines.push_back(line_in(TRACKER_SLICE, 290));
+          own_line(set_lines[i], 40 + i, i % 2);
+        end
+        for (int i = 1; i < WAYS; i++) begin
+          hold_line[64'(set_lines[i])] = 1'b1;
+          single(i % 2, set_lines[i], 50 + i, OP_WRITE, txn);
+        end
+
+        // Eviction held open
+        hold_line[64'(set_lines[0])] = 1'b1;
+        enqueue(0, newcomer, 61, OP_WRITE, miss_txn);
+        wait_decision(0, miss_txn, BACK_INV, d, 400);
+        if (d.line != set_lines[0]) fail("the write miss evicted a busy way");
+        victim_handle = d.handle;
+        enqueue(1, set_lines[0], 2, OP_WRITE, write_txn);
+        wait_accepted(1, write_txn);
+
+        // Newcomer's entry freed first
+        // Its DONE is not held. The entry must be freed before the replay,
+        // or it still records the way and its DONE wakes the write.
+        wait_decision(0, miss_txn, GRANT, d, 600);
+        repeat (40) @(posedge clk);
+        if (model.line_busy(newcomer)) fail("the newcomer's entry was still open before the replay");
+        if (decided(1, write_txn)) fail("a write of an evicted line was decided before the BACK_INV completed");
+
+        // Replay
+        void'(send_held_done(victim_handle));
+        wait_decision(1, write_txn, BACK_INV, d, 400);
+        if (has_decision(1, write_txn, BACK_INV) && d.line != newcomer) begin
+          fail($sformatf("the replay evicted %h, not %h in the way its entry took over", d.line, newcomer));
+        end
+        wait_decision(1, write_txn, GRANT, d, 600);
+        hold_line.delete();
+        release_dones();
+        drain();
+      end
+
       // DONE for a free entry
       send_completion(CMP_DONE, {3'(TRACKER_SLICE), 6'd7}, 0);
       drain();
