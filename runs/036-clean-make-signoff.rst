@@ -94,11 +94,22 @@ had fallen behind the interface definition, now run in ``make unit`` and
 in CI, and the slice's unit bench catches the slice's survivor 13 at the
 slice's own IJTAG ports.
 
-4. Not checked
+4. Third DRC draw
+=================
+
+A third draw of DRC windows (``--only drc --seed 3``, 10 jobs, its own
+output folder) passed on the same layout, beside the end of the clean
+run::
+
+  PASS  drc          3 of 3 items passed, 5647 s
+          note: the deck ran on 583 of the die's 2914 windows; --seed draws others
+          note: 739572 markers lie in 16 rules that stock blocks break too, and are not judged
+
+5. Not checked
 ==============
 
 The clean run used commit b702305, so its mutant figures are those of the
 bench before cases (m) and (n), with survivor 111. The new bench has run
 only in the ``--only`` runs named above, not in a whole run. The slice's
-survivor 13 remains a survivor in sign-off's terms. A third DRC draw is
-was started after this run on the same layout.
+survivor 13 remains a survivor in sign-off's terms. The three DRC draws
+judged 583 windows each, and how far they overlap was not counted.
