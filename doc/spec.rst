@@ -952,7 +952,7 @@ the top (run 030).
 11. RTL freeze
 ==============
 
-The RTL is frozen at commit a982586. The bench passes all twelve runs on it,
+The RTL is frozen at commit a982586. The bench passes all nine runs on it,
 with line and branch coverage and the mutant bars met at the top (run 030).
 After the freeze an RTL change names, in its commit, the report, review finding
 or failing test that calls for it.
