@@ -105,11 +105,24 @@ run::
           note: the deck ran on 583 of the die's 2914 windows; --seed draws others
           note: 739572 markers lie in 16 rules that stock blocks break too, and are not judged
 
-5. Not checked
+5. Slice with the new bench
+===========================
+
+A whole sign-off run of the slice on commit d419862 (11 jobs, 29 minutes),
+with the bench of cases (m) and (n), passed again with the recorded
+figures::
+
+  PASS  gatesim      18 of 18 items passed, 1475 s
+  PASS  mutants      2 of 2 items passed, 1569 s
+          note: survivor 13 (all): rtl/sf_cdc_sync.sv:18: u_ijtag.u_done_sync.stage1 is never reset
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS sf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+6. Not checked
 ==============
 
 The clean run used commit b702305, so its mutant figures are those of the
-bench before cases (m) and (n), with survivor 111. The new bench has run
-only in the ``--only`` runs named above, not in a whole run. The slice's
+bench before cases (m) and (n), with survivor 111. At the top the new
+bench has run only in the ``--only`` runs named above, not in a whole run. The slice's
 survivor 13 remains a survivor in sign-off's terms. The three DRC draws
 judged 583 windows each, and how far they overlap was not counted.
