@@ -663,6 +663,10 @@ gives a smaller outline for the present RTL. A die height that is a multiple of
 top on one track grid. The present height is not, so the top lays its M4 and M6
 tracks per row to reach the slice pins (run 022).
 
+This outline is frozen with the RTL. The slice's limits carry it as a goal on
+die_area_um2 of at most 29,950 um2, which sign-off's goals check judges on every
+whole run; the die as built is 29,923 um2.
+
 The macros are 16.72 x 84 um with all pins on their west edge in M4. Bank 0 forms a
 row of four at the south edge and bank 1 a row of four at the north edge. In each
 row the macros face each other in pairs across two vertical channels, which hold the
@@ -711,7 +715,9 @@ Slice  Column  Row  Origin (um)       Orientation
 =====  ======  ===  ================  ===========
 
 The die is 2 x 129.168 + 49.896 = 308.232 um wide and 4 x 231.660 + 2 x 5.670 =
-937.980 um tall. The strip is the lowest height of whole rows that keeps one pair of
+937.980 um tall, 289,115 um2. This outline is frozen with the RTL, and the top's
+limits carry it as a goal on die_area_um2 of at most 289,200 um2, which sign-off's
+goals check judges on every whole run. The strip is the lowest height of whole rows that keeps one pair of
 M6 straps in each strip at the 5.4 um strap pitch, clear of the 1.08 um band next to
 the slices where neither rows nor straps stand. In that band the lane wires turn
 under the strip's M5 straps to reach the slices' pins. The 1,152 lane buffers of

@@ -117,3 +117,9 @@ max = 4000
 [[goal]]
 figure = "bench_tap_bist_cycles"
 max = 40000
+
+# Outline at RTL freeze: two columns of four slices and the spine
+
+[[goal]]
+figure = "die_area_um2"
+max = 289200

@@ -35,3 +35,9 @@ uncertainty_ns = [0.008, 0.028]
 name = "*"
 modes = ["func", "shift", "capture", "bist"]
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: 54% utilization, about 1:1.8
+
+[[goal]]
+figure = "die_area_um2"
+max = 29950
