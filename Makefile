@@ -13,6 +13,8 @@ include mk/unit.mk
 
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 4
+# Flags of the whole runs, for example --release or --record
+SIGNOFF_FLAGS ?=
 CI_MUTANT_JOBS ?= 8
 SIGNOFF_OUT  := build/signoff
 
@@ -73,7 +75,7 @@ signoff: all
 	$(MAKE) checks
 
 signoff-slice:
-	$(SIGNOFF) run signoff/sf_slice.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/sf_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top:
-	$(SIGNOFF) run signoff/mekong_sf.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/mekong_sf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
