@@ -141,6 +141,20 @@ check-reset-x: $(CHECK_TOP_NETLIST)
 check-flat-timing:
 	@$(call checks_timing,flat-timing,$(CHECK_SLICE_NETLIST),$(CHECK_SLICE_SPEF),$(CHECKS_WORK)/flat_timing)
 
+# Figures for the record, judged by no check: worst slack each way between
+# clk and axi_clk, and the hold padding into the arbiters' buffers
+.PHONY: timing-figures
+timing-figures:
+	@$(call checks_timing,figures,$(CHECK_SLICE_NETLIST),$(CHECK_SLICE_SPEF),$(CHECKS_WORK)/timing_figures)
+
+# The distinct DRC windows that a set of sign-off runs of the top judged,
+# each run's --out folder in DRC_WINDOW_RUNS
+CHECKS_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+DRC_WINDOW_RUNS       ?= $(CHECK_TOP_REPORT)
+.PHONY: drc-windows
+drc-windows:
+	@$(CHECKS_KLAYOUT_PYTHON) scripts/drc_windows.py --def $(CHECK_TOP_DEF) $(DRC_WINDOW_RUNS)
+
 check-slvt:
 	@$(call checks_slvt,slvt,$(CHECK_SLICE_DEF),$(CHECK_TOP_DEF))
 

@@ -175,9 +175,79 @@ def port_clocks(arguments, work):
     return "; ".join(figures), True
 
 
+# ============================================================================
+# Figures: clk and axi_clk crossings, hold padding into the arbiters
+# ============================================================================
+
+PAIR = re.compile(r"^RESULT func (\S+) pair (\S+) (\S+) (setup|hold) slack (\S+) endpoints (\d+) at (\S+)")
+BUFFERS = re.compile(r"^RESULT func (\S+) holdbuffers top (\d+) slices (\d+)")
+PADDING = re.compile(r"^RESULT func (\S+) padding endpoints (\d+) of (\d+) worst (\S+) median (\S+) "
+                     r"buffers_on_paths (\d+)")
+ARRIVAL = re.compile(r"^RESULT func (\S+) arrival (\S+) (\S+) registers (\d+)")
+HISTOGRAM = re.compile(r"^RESULT func (\S+) histogram (\S+) (\S+) (\d+)")
+
+
+def figures(arguments, work):
+    design, notes = prepare(arguments, work, ["slice", "top"])
+    if not arguments.top_tree:
+        raise CheckError("the top has no clock tree yet")
+    pairs = {}
+    padding = {}
+    arrivals = {}
+    for corner in CORNERS:
+        text = session(arguments, "timing_figures.tcl",
+                       dict(design, MODE="func", CORNER=corner, LIBS=" ".join(libraries(corner)), TREE="1",
+                            REPORT=str(work / f"figures_{corner}.rpt")),
+                       work / f"figures_{corner}.log")
+        lines = text.splitlines()
+        for match in filter(None, map(PAIR.match, lines)):
+            pairs[(match[1], match[2], match[3], match[4])] = (float(match[5]), int(match[6]), match[7])
+        for match in filter(None, map(ARRIVAL.match, lines)):
+            arrivals[(match[1], match[2])] = (float(match[3]), int(match[4]))
+        buffers = [match for match in map(BUFFERS.match, lines) if match]
+        summary = [match for match in map(PADDING.match, lines) if match]
+        histogram = [match for match in map(HISTOGRAM.match, lines) if match]
+        if len(buffers) != 1 or len(summary) != 1 or not histogram:
+            raise CheckError(f"no hold padding figures at {corner}, see {work / f'figures_{corner}.log'}")
+        padding[corner] = (buffers[0], summary[0], histogram)
+
+    print("clk and axi_clk crossings, func mode, worst slack in ps (endpoints)")
+    for corner in CORNERS:
+        for source, target in [("clk", "axi_clk"), ("axi_clk", "clk")]:
+            row = []
+            for side in ["setup", "hold"]:
+                if (corner, source, target, side) not in pairs:
+                    raise CheckError(f"no {side} figure from {source} to {target} at {corner}")
+                slack, count, endpoint = pairs[(corner, source, target, side)]
+                row.append(f"{side} {slack:7.1f} ({count:4d}) at {endpoint}")
+            print(f"  {corner} {source:7} -> {target:7}  " + "  ".join(row))
+    for corner in CORNERS:
+        if (corner, "clk") not in arrivals or (corner, "axi_clk") not in arrivals:
+            raise CheckError(f"no mean clock arrival at {corner}")
+        (clk, clk_count), (axi, axi_count) = arrivals[(corner, "clk")], arrivals[(corner, "axi_clk")]
+        print(f"  {corner} mean arrival at the top's registers: clk {clk:.1f} ps ({clk_count}), "
+              f"axi_clk {axi:.1f} ps ({axi_count}), axi_clk {clk - axi:.1f} ps ahead")
+    for corner in CORNERS:
+        late = min(pairs[(corner, "clk", "axi_clk", "hold")][0], pairs[(corner, "axi_clk", "clk", "setup")][0])
+        early = min(pairs[(corner, "clk", "axi_clk", "setup")][0], pairs[(corner, "axi_clk", "clk", "hold")][0])
+        print(f"  {corner} skew tolerated at the pins: axi_clk up to {late:.1f} ps later than clk, "
+              f"up to {early:.1f} ps earlier")
+
+    for corner in CORNERS:
+        buffers, summary, histogram = padding[corner]
+        print(f"hold padding at {corner}: {buffers[2]} hold buffers at the top's level, {buffers[3]} in the slices; "
+              f"{summary[2]} of the arbiters' {summary[3]} register data pins are reached from a slice "
+              f"(worst hold slack {float(summary[4]):.1f} ps, median {float(summary[5]):.1f} ps, "
+              f"{summary[6]} distinct hold buffers on their worst paths)")
+        print("  hold slack ps   endpoints")
+        for match in histogram:
+            print(f"  {match[2]:>5} .. {match[3]:<5} {int(match[4]):6d}")
+    return f"figures written; parasitics {', '.join(notes)}", True
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("check", choices=["flat-timing", "port-clocks"])
+    parser.add_argument("check", choices=["flat-timing", "port-clocks", "figures"])
     parser.add_argument("--exe", required=True)
     parser.add_argument("--lefs", required=True)
     parser.add_argument("--work", required=True)
@@ -197,7 +267,8 @@ def main():
     work = Path(arguments.work)
     work.mkdir(parents=True, exist_ok=True)
     try:
-        text, passed = (flat if arguments.check == "flat-timing" else port_clocks)(arguments, work)
+        run = {"flat-timing": flat, "port-clocks": port_clocks, "figures": figures}[arguments.check]
+        text, passed = run(arguments, work)
     except (CheckError, OSError) as error:
         text, passed = f"could not run: {error}", False
     print(f"{'PASS' if passed else 'FAIL'} {arguments.check}: {text}")
