@@ -15,8 +15,9 @@ with a failing case, and the plan, now the mekong-sf specification, was changed 
 stated. Rows DR-14 to DR-17 come from a second reading of the tracker and reset
 rules. Rows DR-18 to DR-27 are findings of the design work since, from the testbench
 (DR-18 to DR-20), the constraints and the top placement (DR-21 and DR-22), synthesis
-(DR-23) and the protocol models (DR-24 to DR-27), and rows DR-28 to DR-35 from the
-layout and sign-off runs. A bench run is named by its +test argument, and the models
+(DR-23) and the protocol models (DR-24 to DR-27), rows DR-28 to DR-35 from the
+layout and sign-off runs, and rows DR-36 to DR-40 from reading the design as it
+stood for release 1.0. A bench run is named by its +test argument, and the models
 run with ``make model``.
 
 =====  ====================================================  ========  ==================================================  ========================================
@@ -178,6 +179,34 @@ DR-35  With both corners loaded the flow times the port      moderate  After rou
        corner's mean, and the dec*_ready ends missed hold              bound at SS and the hold bound at FF, and hold
        at FF by 11.2 ps in sign-off while the flow read                buffers go on the short branch where the repair
        them met (run 033).                                             cannot.
+DR-36  About 7,800 hold buffers, a tenth of the top's        minor     None for release 1.0. On the final layout the top   make timing-figures, run 037; listed as
+       placed cells, pad the paths from the slices into the            holds 8,278 hold buffers, 4,120 of them on the      open in the README
+       arbiters' spine registers and buffers. They were                worst hold paths from the slices into the
+       sized before the slice clock stages of run 035,                 arbiters, and those 2,912 paths carry 65.9 to over
+       which launch the slices' data later.                            160 ps of hold slack at FF beyond the 8 ps
+                                                                       uncertainty (median 128.6 ps, run 037). Recovering
+                                                                       that area and power means rebuilding the top's
+                                                                       clock tree and hold repair, the first job after
+                                                                       the release.
+DR-37  The integration notes said that any skew between the  moderate  The notes now give the worst slack of each way      make timing-figures, run 037;
+       clk and axi_clk pins comes out of the crossing                  between the two clocks at SS and FF, and the skew   doc/integration.rst section 2.1,
+       paths, but gave no figure for the skew that the                 tolerated at the pins: axi_clk up to 48.8 ps later  handoff/README.rst
+       block tolerates.                                                and 40.5 ps earlier than clk, with the block's own
+                                                                       25 ps lead of axi_clk (run 037).
+DR-38  The integration notes said that the IDCODE            minor     No design change for 1.0. The notes now say what    +test=bist, which reads the IDCODE
+       manufacturer code is set at chip integration, while             the hand-off carries, and that changing any field   through the TAP, in sign-off's bench and
+       0x15F0_1001 is a constant in the hardened netlist.              needs a rebuild or an engineering change of the     gatesim checks
+                                                                       u_tap.idcode_q registers and their capture logic
+                                                                       in the layout.
+DR-39  Three DRC draws of 583 of the top's 2,914 windows     minor     make drc-windows places each streamed window by     make drc-windows over the draws listed
+       passed, but how many distinct windows they judged               its vias and counts the distinct ones. The windows  in run 037
+       together was not counted.                                       not judged stay open in the README with their
+                                                                       count.
+DR-40  The README listed the cell counts of the locked       minor     The README states them as the size check's plans    sign-off size check of both levels, run
+       limits (52,000 for a slice and 30,000 for the top)              beside the size targets and no longer lists them    037
+       as an open item, though they are the plans from                 as open. DR-23 stays as it is.
+       which sign-off's size check sets its ceilings
+       (78,000 for a slice), not a miss.
 =====  ====================================================  ========  ==================================================  ========================================
 
 2. Points not shown

@@ -27,7 +27,8 @@ concern the chip side.
 1. axi_clk must be derived from the same source as clk at half its rate, and
    arrive with its rising edges aligned to alternate rising edges of clk. The
    block times paths between the two clocks as synchronous, and any skew between
-   the two pins comes out of those paths.
+   the two pins comes out of those paths. The skew that the block tolerates is
+   given in section 2.1 below.
 2. tck is asynchronous to both. The block synchronizes each signal that crosses
    between tck and clk.
 3. rst_n and axi_rst_n may be asserted asynchronously. Their release is
@@ -39,6 +40,45 @@ concern the chip side.
 
 A reset of clk alone drops all tracked lines. What the home side must do after it is
 listed in section 9 below.
+
+2.1 Skew between clk and axi_clk
+--------------------------------
+
+Inside the block, the layout flow delays the axi_clk tree so that axi_clk
+reaches its registers ahead of clk: 25 ps ahead of the mean clk arrival, as the
+flow counts it over the slices' registers through their timing views
+(``TOP_AXI_LEAD``). Timed flat on the final layout, the 83 axi_clk registers
+arrive on average 11.5 ps (SS) and 13.0 ps (FF) ahead of the top's own 9,782 clk
+registers. This alignment is part of the signed-off timing, and the chip must not
+repeat it.
+
+The worst slack of the paths between the two clocks, in func mode, timed flat on
+the final layout of the release run with both levels' extracted parasitics (run
+037, ``make timing-figures``), is given below in ps. The slack is after the
+block's own clock uncertainty of 28 ps for setup and 8 ps for hold.
+
+======  =====================  =====================  =====================  =====================
+Corner  clk to axi_clk setup   clk to axi_clk hold    axi_clk to clk setup   axi_clk to clk hold
+======  =====================  =====================  =====================  =====================
+SS      +40.5                  +113.0                 +53.7                  +195.9
+FF      +221.4                 +48.8                  +436.3                 +74.8
+======  =====================  =====================  =====================  =====================
+
+axi_clk arriving at its pin later than clk adds to the setup slack of clk to
+axi_clk and to the hold slack of axi_clk to clk, and takes from the other two.
+The block as signed off therefore tolerates, at its pins:
+
+- axi_clk up to 48.8 ps later than clk, bound by the hold of clk to axi_clk at
+  FF (53.7 ps at SS, bound by the setup of axi_clk to clk);
+- axi_clk up to 40.5 ps earlier than clk, bound by the setup of clk to axi_clk
+  at SS (74.8 ps at FF, bound by the hold of axi_clk to clk).
+
+The worst setup path from clk to axi_clk ends on the scan input of a CSR
+register, which the func mode times with the others. These figures come from the
+project's flat timing, since sign-off does not report slack by clock pair. On
+this layout flat timing reads the block's worst hold 1.3 ps and its worst setup
+8.3 ps better than sign-off does (+4.4 against +3.1 ps, +14.1 against +5.8 ps),
+so the tolerances above may be as much too high.
 
 3. Port timing
 ==============
@@ -108,8 +148,18 @@ BYPASS and the private MBIST_ACCESS, which are defined in section 11.1 of the
 interface definition. The chip connects the TAP into its chain or bypasses it, as
 the Debug and Test Ports (DTP) datasheet requires of each secondary TAP in its
 section Integration dependencies. That section also leaves the IDCODE manufacturer
-field to the release, and the manufacturer code of this block is likewise set at
-chip integration.
+field to the release.
+
+The hand-off carries a fixed IDCODE of 0x15F0_1001: version 0x1, part number
+0x5F01, manufacturer code 0 and the mandatory 1 in bit 0. It is the constant
+``IDCODE_VALUE`` of ``sf_tap``, which sets the reset and capture values of the
+32 registers ``u_tap.idcode_q``. In the hardened netlist and GDS these values are
+fixed by the kind of each register (reset to 0 or set to 1) and the logic ahead of
+its data input. Changing any field, the manufacturer code among them, needs a
+rebuild of the top from the changed RTL, or an engineering change of those
+registers and their capture logic in the routed layout followed by a new sign-off
+run. The bench reads the value through the TAP in ``+test=bist``, which sign-off
+runs on the RTL (bench) and on the synthesized and final netlists (gatesim).
 
 A memory BIST run of all slices is started and read in the steps below. Their scan
 lengths and cycle counts are given in section 6.3 of the specification.
