@@ -147,13 +147,15 @@ check-flat-timing:
 timing-figures:
 	@$(call checks_timing,figures,$(CHECK_SLICE_NETLIST),$(CHECK_SLICE_SPEF),$(CHECKS_WORK)/timing_figures)
 
-# The distinct DRC windows that a set of sign-off runs of the top judged,
-# each run's --out folder in DRC_WINDOW_RUNS
+# The distinct DRC windows that a set of sign-off runs of one level judged,
+# each run's --out folder in DRC_WINDOW_RUNS and the level's final DEF in
+# DRC_WINDOW_DEF (the top's unless named)
 CHECKS_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 DRC_WINDOW_RUNS       ?= $(CHECK_TOP_REPORT)
+DRC_WINDOW_DEF        ?= $(CHECK_TOP_DEF)
 .PHONY: drc-windows
 drc-windows:
-	@$(CHECKS_KLAYOUT_PYTHON) scripts/drc_windows.py --def $(CHECK_TOP_DEF) $(DRC_WINDOW_RUNS)
+	@$(CHECKS_KLAYOUT_PYTHON) scripts/drc_windows.py --def $(DRC_WINDOW_DEF) $(DRC_WINDOW_RUNS)
 
 check-slvt:
 	@$(call checks_slvt,slvt,$(CHECK_SLICE_DEF),$(CHECK_TOP_DEF))

@@ -6,32 +6,34 @@
 # Sign-off's drc check runs the deck on a draw of the die's windows and says
 # how many in a note of report.json. Each window is streamed as
 # drc/windowN.gds, a flat copy of the die's shapes near that window. This
-# script finds the window of each file from where its via shapes lie, and
-# counts the distinct windows that a set of draws judged together.
+# script finds the window of each file from the box around its via shapes,
+# and counts the distinct windows that a set of draws judged together.
 #
 #   drc_windows.py --def LAYOUT.def [--grid 10] RUN_FOLDER [RUN_FOLDER ...]
 #
-# The die comes from the DEF that sign-off judged. Each RUN_FOLDER is the --out folder of a run that passed drc. The script
+# The die comes from the DEF that sign-off judged, of the top or of a slice.
+# Each RUN_FOLDER is the --out folder of a run that passed drc. The script
 # stops with a failure when a note, a file or a window cannot be read, when
-# a file's shapes do not lie mostly in one window, or when one draw names a
-# window twice.
+# a file's vias span more than one window and its margin, or when one draw
+# names a window twice.
 
 import argparse
 import json
 import math
 import re
 import sys
-from collections import Counter
 from pathlib import Path
 
 import klayout.db as db
 
-# Via layers of the platform's GDS map (V1 to V8). Their shapes are small,
-# so that each one's center names the window that it lies in.
+# Via layers of the platform's GDS map (V1 to V8). The box around a file's via
+# shapes is its window with the margin that the check streams around it, so
+# the box's center names the window.
 VIA_LAYERS = [(21, 0), (25, 0), (35, 0), (45, 0), (55, 0), (65, 0), (75, 0), (85, 0)]
 NOTE = re.compile(r"the deck ran on (\d+) of the die's (\d+) windows")
-# A file belongs to the window that holds at least this share of its vias.
-MAJORITY = 0.5
+# A file whose via box is wider or taller than this many windows is not one
+# window with its margin.
+MOST_WINDOWS = 1.5
 
 
 class WindowError(Exception):
@@ -62,25 +64,23 @@ def window_of(path, columns, rows, width, height):
     top = layout.top_cell()
     if top is None:
         raise WindowError(f"{path} has no top cell")
-    votes = Counter()
+    box = db.DBox()
     for layer, datatype in VIA_LAYERS:
         index = layout.find_layer(layer, datatype)
         if index is None:
             continue
         for shape in top.begin_shapes_rec(index).each():
-            box = shape.shape().bbox().transformed(shape.trans())
-            center = box.center().to_dtype(layout.dbu)
-            column = min(columns - 1, max(0, int(center.x // width)))
-            row = min(rows - 1, max(0, int(center.y // height)))
-            votes[(column, row)] += 1
-    total = sum(votes.values())
-    if total == 0:
+            box += shape.shape().bbox().transformed(shape.trans()).to_dtype(layout.dbu)
+    if box.empty():
         raise WindowError(f"{path} has no via shapes to place it")
-    (window, count), = votes.most_common(1)
-    if count < MAJORITY * total:
-        raise WindowError(f"{path}: no window holds most of its vias "
-                          f"(best {window} with {count} of {total})")
-    return window, count / total
+    extent = max(box.width() / width, box.height() / height)
+    if extent > MOST_WINDOWS:
+        raise WindowError(f"{path}: its vias span {box.width():.3f} x {box.height():.3f} um, "
+                          f"more than {MOST_WINDOWS} windows")
+    center = box.center()
+    column = min(columns - 1, max(0, int(center.x // width)))
+    row = min(rows - 1, max(0, int(center.y // height)))
+    return (column, row), extent
 
 
 def die_of(def_file):
@@ -126,17 +126,17 @@ def main():
             if len(files) != drawn:
                 raise WindowError(f"{run}: {len(files)} window files, the note gives {drawn}")
             seen = {}
-            weakest = 1.0
+            widest = 0.0
             for path in files:
-                window, share = window_of(path, columns, rows, width, height)
+                window, extent = window_of(path, columns, rows, width, height)
                 if window in seen:
                     raise WindowError(f"{run}: {path.name} and {seen[window]} both lie in window {window}")
                 seen[window] = path.name
-                weakest = min(weakest, share)
+                widest = max(widest, extent)
             new = len(set(seen) - judged)
             judged |= set(seen)
             print(f"{run}: {drawn} windows, {new} not in the draws before it, "
-                  f"lowest share of vias in one window {weakest:.2f}")
+                  f"widest via box {widest:.2f} windows")
     except (WindowError, OSError, ValueError) as error:
         print(f"FAIL drc-windows: {error}")
         sys.exit(1)
