@@ -50,25 +50,53 @@ none  4     5,280    761,333                583
 3     4     5,237    739,572                250
 4     3     7,119    792,089                232
 5     8     2,919    762,822                189
+6     4     5,275    792,534                176
+7     11    2,177    755,943                145
 ====  ====  =======  =====================  ===========================
 
 The markers not judged lie in the 16 rules that stock blocks break too,
 as each run's note says; no marker lies in another rule.
 
-``make drc-windows`` (commit bbb5f62), run on these five folders with the
-release DEF, placed each window file by its vias (at least 61% of each
-file's vias lie in one window) and counted::
+``make drc-windows``, run on these seven folders with the release DEF,
+placed each window file by its vias (section 4 gives the method; the
+version of commit bbb5f62 gave the same counts) and counted::
 
-  RESULT drc-windows judged 1580 of 2914 (54.2%), not judged 1334; grid 31 x 94 of 9.943 x 9.979 um
+  RESULT drc-windows judged 1901 of 2914 (65.2%), not judged 1013; grid 31 x 94 of 9.943 x 9.979 um
 
 The first three draws, those named in the release's review, judged 1,159
-distinct windows together (39.8%, 1,755 not judged).
+distinct windows together (39.8%, 1,755 not judged), and the first five
+1,580 (54.2%).
 
-4. Not checked
+4. The slice's windows
+======================
+
+The slice's drc check draws 63 of its 312 windows. On the release layout
+of the slice, the default draw and seeds 2 to 10 ran as ``signoff run
+signoff/sf_slice.toml --only drc [--seed N] -j 5``, two side by side, each
+in 405 to 438 seconds, and each passed with 3 of 3 items (52,127 to 57,084
+markers in the 14 rules that stock blocks break too). The first placement
+method of ``scripts/drc_windows.py`` stopped on the default draw's
+``window54.gds``: that window lies mostly over an SRAM macro, so only 1,554
+of the file's 3,681 vias lay in it and the rest in its margin. The script
+now places each file by the center of the box around its vias, and stops
+when that box spans more than 1.5 windows; it was seen to stop on a run
+folder whose first file also held the second's shapes. With it::
+
+  make drc-windows DRC_WINDOW_DEF=<slice 6_final.def> DRC_WINDOW_RUNS="<ten folders>"
+  RESULT drc-windows judged 180 of 312 (57.7%), not judged 132; grid 13 x 24 of 9.936 x 9.652 um
+
+The draws after the fifth added only 4 to 9 new windows each, so the
+slice's draws do not spread evenly over its windows; why was not examined.
+The same script on the top's seven draws gave the counts above, draw by
+draw, with every via box at most 1.15 windows wide or tall. The slices'
+layout also lies in the top's windows, whose draws judged 65.2% of the die.
+
+5. Not checked
 ==============
 
-1,334 of the top's 2,914 windows were not judged by any draw counted here.
+1,013 of the top's 2,914 windows were not judged by any draw counted here.
 A draw of 583 windows takes about six core-hours (5,200 to 7,100 seconds
-at 3 or 4 jobs), and each further draw adds fewer new windows, so judging
-every window this way was not attempted. The slice's windows were not drawn again. The DRC deck is the
-flow's, and no other deck for the kit was run.
+at 3 or 4 jobs, 2,200 to 2,900 at 8 or 11), and each further draw adds
+fewer new windows, so judging every window this way was not attempted.
+132 of the slice's 312 windows were not judged at the slice's level. The
+DRC deck is the flow's, and no other deck for the kit was run.
