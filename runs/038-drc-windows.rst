@@ -52,20 +52,23 @@ none  4     5,280    761,333                583
 5     8     2,919    762,822                189
 6     4     5,275    792,534                176
 7     11    2,177    755,943                145
+8     4     5,003    788,584                112
+9     10    2,269    779,861                121
 ====  ====  =======  =====================  ===========================
 
 The markers not judged lie in the 16 rules that stock blocks break too,
-as each run's note says; no marker lies in another rule.
+as each run's note says, and each check passed on the rules it judges.
 
-``make drc-windows``, run on these seven folders with the release DEF,
-placed each window file by its vias (section 4 gives the method; the
-version of commit bbb5f62 gave the same counts) and counted::
+``make drc-windows``, run on these nine folders with the release DEF,
+placed each window file by its vias (section 4 gives the method; on the
+first seven draws the version of commit bbb5f62 gave the same counts) and
+counted::
 
-  RESULT drc-windows judged 1901 of 2914 (65.2%), not judged 1013; grid 31 x 94 of 9.943 x 9.979 um
+  RESULT drc-windows judged 2134 of 2914 (73.2%), not judged 780; grid 31 x 94 of 9.943 x 9.979 um
 
 The first three draws, those named in the release's review, judged 1,159
-distinct windows together (39.8%, 1,755 not judged), and the first five
-1,580 (54.2%).
+distinct windows together (39.8%, 1,755 not judged), the first five
+1,580 (54.2%) and the first seven 1,901 (65.2%).
 
 4. The slice's windows
 ======================
@@ -87,16 +90,16 @@ folder whose first file also held the second's shapes. With it::
 
 The draws after the fifth added only 4 to 9 new windows each, so the
 slice's draws do not spread evenly over its windows; why was not examined.
-The same script on the top's seven draws gave the counts above, draw by
+The same script on the top's nine draws gave the counts above, draw by
 draw, with every via box at most 1.15 windows wide or tall. The slices'
-layout also lies in the top's windows, whose draws judged 65.2% of the die.
+layout also lies in the top's windows, whose draws judged 73.2% of the die.
 
 5. Not checked
 ==============
 
-1,013 of the top's 2,914 windows were not judged by any draw counted here.
+780 of the top's 2,914 windows were not judged by any draw counted here.
 A draw of 583 windows takes about six core-hours (5,200 to 7,100 seconds
-at 3 or 4 jobs, 2,200 to 2,900 at 8 or 11), and each further draw adds
+at 3 or 4 jobs, 2,200 to 2,900 at 8 to 11), and each further draw adds
 fewer new windows, so judging every window this way was not attempted.
 132 of the slice's 312 windows were not judged at the slice's level. The
 DRC deck is the flow's, and no other deck for the kit was run.

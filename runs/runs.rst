@@ -39,5 +39,5 @@ Run  Level      Stage      WNS ps  TNS ps    Hold ps  Overflow                  
 037  sf_slice   sign-off   +28.0   0         +8.9     --                         0    release 1.0, release bars, PASS
 037  mekong_sf  sign-off   +5.8    0         +3.1     --                         0    release 1.0, release bars, PASS
 038  sf_slice   drc        --      --        --       --                         0    release layout, 180 windows
-038  mekong_sf  drc        --      --        --       --                         0    release layout, 1,901 windows
+038  mekong_sf  drc        --      --        --       --                         0    release layout, 2,134 windows
 ===  =========  =========  ======  ========  =======  =========================  ===  ===============================
