@@ -167,8 +167,8 @@ Kind  Name          target_core   handle       Meaning for the home side
 
 The broadcast slot of a write miss equals the slice number, so ``handle[8:6]`` of
 BCAST_INV names the slice as well. Its ``handle[5:0]`` is ``{5'b11111, u}``, where
-u is the slot's use bit, which toggles each time the slot is taken. Every INV_ACK
-returns the handle of its BCAST_INV.
+u is the slot's use bit, which toggles each time the slot is taken and is 1 at the
+first use after ``rst_n``. Every INV_ACK returns the handle of its BCAST_INV.
 
 The home side sends the DONE of a decision at these points: for SNOOP_SHARED,
 SNOOP_UNIQUE and GRANT once the requester has received the line; for BACK_INV
@@ -183,23 +183,25 @@ its set holds its tag; the way's owner is then O. The requester is C. The outcom
 is fixed by the table below. "Entry" is a tracker entry that is held until the DONE
 completion for its handle arrives.
 
-========  ===============================  ================================================  =================  =========================================
-Opcode    Lookup result                    Decisions                                         Tag update         Entries
-========  ===============================  ================================================  =================  =========================================
-READ      not tracked                      MEM_READ                                          none               none
-READ      tracked, O = C                   NONE                                              none               none
-READ      tracked, O != C                  SNOOP_SHARED to O                                 way cleared        one, for the line
-WRITE     not tracked, invalid way         BCAST_INV, later GRANT                            way gets C         one, for the line
-WRITE     not tracked, set full, idle way  BACK_INV to victim owner, BCAST_INV, later GRANT  victim way gets C  one for the line, one for the victim line
-WRITE     not tracked, every way busy      none yet; waits on the set                        none yet           one, waiting
-WRITE     tracked, O = C                   NONE                                              none               none
-WRITE     tracked, O != C                  SNOOP_UNIQUE to O                                 owner becomes C    one, for the line
-RELEASE   tracked, O = C                   WRITEBACK                                         way cleared        one, for the line
-RELEASE   tracked, O != C, or not tracked  NONE                                              none               none
-reserved  any                              NONE                                              none               none
-========  ===============================  ================================================  =================  =========================================
+========  =====================================  ================================================  =================  =========================================
+Opcode    Lookup result                          Decisions                                         Tag update         Entries
+========  =====================================  ================================================  =================  =========================================
+READ      not tracked                            MEM_READ                                          none               none
+READ      tracked, O = C                         NONE                                              none               none
+READ      tracked, O != C                        SNOOP_SHARED to O                                 way cleared        one, for the line
+WRITE     not tracked, invalid way               BCAST_INV, later GRANT                            way gets C         one, for the line
+WRITE     not tracked, set full, idle way        BACK_INV to victim owner, BCAST_INV, later GRANT  victim way gets C  one for the line, one for the victim line
+WRITE     not tracked, set full, every way busy  none yet; waits on the set                        none yet           one, waiting
+WRITE     tracked, O = C                         NONE                                              none               none
+WRITE     tracked, O != C                        SNOOP_UNIQUE to O                                 owner becomes C    one, for the line
+RELEASE   tracked, O = C                         WRITEBACK                                         way cleared        one, for the line
+RELEASE   tracked, O != C, or not tracked        NONE                                              none               none
+reserved  any                                    NONE                                              none               none
+========  =====================================  ================================================  =================  =========================================
 
-A way is *busy* while a tracker entry records it. The victim of a full set is
+A way is *busy* while a tracker entry records it. Busy ways matter only to the
+victim choice. A write miss takes an invalid way even while an entry records it.
+The victim of a full set is
 chosen among its idle ways (valid ways that no entry records). Which idle way is
 chosen is free; the implementation takes the first idle way at or after a
 per-slice rotating pointer. A write miss waiting on a full set is looked up again
@@ -265,7 +267,8 @@ Kind    Name      Effect
 2 to 7  reserved  dropped, counted in PROTO_ERR
 ======  ========  ======================================================
 
-A DONE that names an entry that is free or still waiting is dropped and counted in
+A DONE that names an entry that is free, still waiting or not below
+TRACKER_ENTRIES (63 included) is dropped and counted in
 PROTO_ERR. An INV_ACK that names an idle slot, carries the other use bit, or
 repeats a core that has already answered the same use is dropped and counted in
 PROTO_ERR. A slot is freed only after all 64 cores have answered and its GRANT has
@@ -307,7 +310,8 @@ same number of cycles. The limit is 11 cycles.
 
 A slice accepts one request per cycle and sustains 0.8 lookups per cycle with one
 tag update in four lookups. The block sustains one write
-miss per 64 cycles, set by the INV_ACK rate.
+miss per 65 cycles, because 64 INV_ACK and the DONE of its GRANT share the
+completion input, and an eviction adds its DONE.
 
 8. Mesh data lanes
 ==================
@@ -368,19 +372,20 @@ has the same effect on the TAP, the segment-insertion bits and the start bits.
 The registers sit on the AXI4-Lite port at the byte addresses below. Accesses are
 32 bits wide and word aligned. Byte strobes select the written bytes. An access to
 an address that is not listed returns SLVERR and writes nothing. Writes to
-read-only registers are ignored with OKAY.
+read-only registers are ignored with OKAY. Bits that the table does not name read
+as 0 and ignore writes.
 
-=====================  ==========  ======  ===========  ======================================================================================
+=====================  ==========  ======  ===========  ============================================================================================
 Address                Name        Access  Reset        Content
-=====================  ==========  ======  ===========  ======================================================================================
+=====================  ==========  ======  ===========  ============================================================================================
 0x0000                 ID          RO      0x5346_0100  block identifier and version
 0x0004                 CTRL        RW      0x0000_0001  bit 0 CNT_EN: counters count; bit 1 CNT_CLEAR: write 1 to clear all counters, reads 0
 0x0008                 STATUS      RO                   bit 0 READY; bits 15:8 BIST_ACTIVE per slice; bits 23:16 BCAST_BUSY per slot
 0x000C                 PARAM       RO                   bits 7:0 TRACKER_ENTRIES; bits 15:8 completion buffer depth (8); bits 23:16 slices (8)
 0x0010                 ERR_STATUS  RW1C    0            error log (below)
-0x0014                 PROTO_ERR   RW      0            protocol errors since reset or since written; any write clears it
+0x0014                 PROTO_ERR   RW      0            protocol errors since reset or since written; any write clears it, whatever its byte strobes
 0x0100 + 0x20 s + 4 c  CNT_s_c     RO      0            event counter c of slice s (below)
-=====================  ==========  ======  ===========  ======================================================================================
+=====================  ==========  ======  ===========  ============================================================================================
 
 ERR_STATUS holds the first ECC error since it was cleared: bit 0 VALID, bit 1
 UNCORRECTABLE, bit 2 OVERFLOW (a further error arrived while VALID was set), bits
@@ -400,7 +405,8 @@ c  Name               Counts
 5  ECC_UNCORRECTABLE  uncorrectable errors found
 =  =================  =========================================
 
-A lookup that is held behind a tracker entry counts in LOOKUPS only. READY in
+A lookup that is held behind a tracker entry, or that waits on its set or on the
+broadcast slot, counts in LOOKUPS only. READY in
 STATUS is high when every slice accepts requests.
 
 11. TAP and memory BIST
@@ -457,7 +463,8 @@ CSR bit  Name       Capture                                              Update
 =======  =========  ===================================================  ==========================================
 
 FAIL bits 8m+7 to 8m hold the word address of the first miscompare in macro m of
-the last run, and 0 for a macro that passed. FAIL has no update stage.
+the last run, and 0 for a macro that passed. FAIL has no update stage. PASS and
+FAIL hold the last run's result only while DONE is 1.
 
 11.4 BIST run
 -------------
@@ -468,9 +475,11 @@ taken), then runs March C- on all 8 macros in parallel: up(w0); up(r0,w1);
 up(r1,w0); down(r0,w1); down(r1,w0); up(r0), with solid backgrounds, 2,560 macro
 cycles. It then writes all words invalid (256 cycles), sets DONE and accepts
 requests again. DONE is synchronized into ``tck`` and stays set until START is
-written 0. A run takes at most 4,000 cycles of ``clk`` from the synchronized START
-to DONE on an idle slice. BIST drops every tracked line of its slice, so it is
-allowed only while no core holds a line of this quadrant.
+written 0. A run that has begun finishes even if START is cleared by a write, by
+``lc_test_disable`` or by Test-Logic-Reset; DONE is then not set. A run takes at
+most 4,000 cycles of ``clk`` from the synchronized START to DONE on an idle slice.
+BIST drops every tracked line of its slice, so it is allowed only while no core
+holds a line of this quadrant.
 
 A start and read through the TAP takes these steps: load MBIST_ACCESS; shift 8 ones
 to set every SIB1; shift the 96-bit chain with START set in every CSR; poll DONE
@@ -495,9 +504,9 @@ scanned. With ``test_mode`` high, the reset synchronizers are bypassed so that
 Each slice (``sf_slice``) is a hardened partition with the ports below. All eight
 are identical; ``slice_id`` is tied at the top.
 
-========================================  =======  =====  ======  ===========================================================================================
+========================================  =======  =====  ======  =========================================================================================================================================================
 Port                                      Dir      Width  Clock   Function
-========================================  =======  =====  ======  ===========================================================================================
+========================================  =======  =====  ======  =========================================================================================================================================================
 clk, rst_n                                in       1      clk     clock and synchronous active-low reset from the top's reset tree
 tck, trst_n                               in       1      tck     TAP clock and asynchronous reset of the segment
 slice_id                                  in       3      static  slice number
@@ -517,6 +526,7 @@ bc_credit                                 in       1      clk     pulse when the
 cmp_valid                                 in       1      clk     DONE completion for this slice
 cmp_entry                                 in       6      clk     entry freed
 ready                                     out      1      clk     slice accepts requests (sweep done, no BIST)
+                                                                  A request sent against a credit while ready is low waits in the input queue until the run and its sweep end.
 bist_active                               out      1      clk     BIST run or its drain or sweep in progress
 evt                                       out      8      clk     event pulses: lookup, hit, miss, eviction, ECC corrected, ECC uncorrectable, protocol errors (request, DONE)
 err_set, err_way                          out      9, 3   clk     set and way of the ECC event in the same cycle
@@ -525,7 +535,7 @@ ijtag_reset                               in       1      tck     TAP in Test-Lo
 ijtag_capture, ijtag_shift, ijtag_update  in       1      tck     TAP in Capture-DR, Shift-DR, Update-DR
 ijtag_lock                                in       1      tck     lifecycle disable: hold START clear
 ijtag_si, ijtag_so                        in, out  1      tck     segment scan in and out
-========================================  =======  =====  ======  ===========================================================================================
+========================================  =======  =====  ======  =========================================================================================================================================================
 
 Credits on ``req_credit``, ``dec0_credit``, ``dec1_credit`` and ``bc_credit`` start
 full when the internal reset releases: the distributor holds 6 request credits for

@@ -199,7 +199,7 @@ request, and the entry that waits behind it. The rules below are binding.
    The way then stays busy until that request has replayed. Victim choice skips
    the ways recorded by other entries, but a replay may use the way that its own
    entry records.
-6. A write miss whose set has no free and no idle way waits in its entry on the
+6. A write miss whose set has no invalid way and no idle way waits in its entry on the
    set. It is woken when an entry of that set is freed, and also when a lookup of
    that set queues a tag write or frees its own entry. It is marked ready at once
    when a completion in its P3 cycle frees an entry of its set.
@@ -320,8 +320,10 @@ lookups and 0.2 writes take all of its cycles. Stall 3 then holds the lookups at
 cycles share a set.
 
 The completion input carries one completion per cycle for the whole block, and each
-write miss needs 64 INV_ACK. The block sustains one write miss per 64 cycles, and
-the throughput workload takes most of its tag updates from hits, owner releases and
+write miss needs 64 INV_ACK. The block sustains one write miss per 65 cycles,
+because 64 INV_ACK and the DONE of its GRANT share the completion input, and an
+eviction adds its DONE. The
+throughput workload takes most of its tag updates from hits, owner releases and
 evictions. Each port delivers at most one request per cycle, so the rate is measured
 with traffic aimed at one slice and split about evenly between the two ports. The
 throughput run of the testbench aims it at slice 6, in row 3, where the credit loops
@@ -381,6 +383,8 @@ completion                               8      4 cycles in the block plus the l
                                                 the home side                                h is at most 4
 =======================================  =====  ===========================================  ==============================
 
+h counts the cycles from a ``cmp_credit`` pulse to the completion that spends it.
+
 The plan had 4 request credits per slice. Against the 5-cycle loop of rows 2 and 3
 they capped a slice of those rows at 4 / 5 = 0.8 requests per cycle, with no room
 for a single stall. Six credits carry a full request per cycle in every row and
@@ -392,7 +396,7 @@ Rule 7 of section 3.4 replaces the plan's reservation of the broadcast slot at P
 Reserving it at P1 for every WRITE held a slice to 0.723 lookups per cycle in the
 throughput run (commit f7c8ba9), because every WRITE, hits included, waited while
 the slot was busy. A slot is held for at least 64 cycles, and the completion input
-limits the block to one write miss per 64 cycles in any case, so one slot per slice
+limits the block to one write miss per 65 cycles in any case, so one slot per slice
 costs no throughput.
 
 6. Test
@@ -899,7 +903,9 @@ in every sign-off mode.
 
 TRACKER_ENTRIES was set by trial synthesis of the slice at six depths (run 002).
 Twenty entries give 26,032 cells, the count nearest the planned 26,000, against
-29,847 at 32. A slice then holds 20 concurrent owner transfers, 160 in the block.
+29,847 at 32. A slice then holds TRACKER_ENTRIES - 1 concurrent owner transfers from new
+requests, 19 per slice and 152 in the block, because each new request reserves a
+second entry for a victim.
 Cell area grows steadily with the depth, by about 64 um2 and 80 flops per entry, but
 the count moves by up to 2,800 cells between neighbouring depths, because the repair
 within synthesis reacts to the worst path of each run.
