@@ -59,7 +59,8 @@
       "+test=csr",
       "+test=tracker",
       "+test=backpressure",
-      "+test=ordering"
+      "+test=ordering",
+      "+test=bist_resets"
     ]
   },
   "spec": "doc/interface.rst",

@@ -87,7 +87,10 @@ The input and output delays of the top-level ports are limits of the specificati
 given in its section 10.2. Each is the part of the cycle that the chip may use
 outside the block, measured at the pin. The chip-side path, from its register to the
 pin or from the pin to its register, must fit within it. The functional ports are
-registered at the boundary, and no path passes through the block in one cycle.
+registered at the boundary, and no path passes through the block in one cycle. The
+handshake outputs also pass one AND gate with the output of a reset synchronizer, so
+that they fall as soon as rst_n or axi_rst_n is asserted (section 9 of the
+interface definition).
 
 The block is characterized with a BUFx4_ASAP7_75t_R driver and a 4 fF load on each
 port. A weaker driver or a larger load on the chip side must be checked against the

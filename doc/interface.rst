@@ -331,22 +331,24 @@ slices 1, 3, 5 and 7.
 9.1 rst_n
 ---------
 
-``rst_n`` alone resets every clk register: slices, tracker entries, write queues,
+``rst_n`` alone resets every clk register but the BIST result (section 11.3):
+slices, tracker entries, write queues,
 distributor, decision arbiters, broadcast slots, the completion buffer, the CSR
 counters and the error log. Every tracked line is lost: after the internal reset
 releases, each slice writes all 256 words of its 8 macros as invalid (256 cycles),
 and ``reqN_ready`` stays low until every slice has finished. A reset of ``clk``
 alone therefore drops all ownership. Decisions waiting at the decision ports are
-discarded and ``decN_valid`` is low from the first edge of reset.
+discarded. ``reqN_ready``, ``decN_valid`` and ``cmp_credit`` are low from the
+assertion of ``rst_n``, before the next edge of ``clk``.
 
 After ``rst_n``, the home side must discard every completion owed to decisions
 issued before the reset, and the cores must drop ownership of lines of this
 quadrant, before it uses the returned credits. An old DONE or INV_ACK would
 otherwise free a new entry or count in a new broadcast.
 
-While the internal reset is active, the AXI4-Lite port does not accept transfers
-(``axil_awready``, ``axil_wready`` and ``axil_arready`` are low), and a BIST start
-is ignored. The TAP keeps working.
+From the assertion of ``rst_n`` until the internal reset has released, the
+AXI4-Lite port does not accept transfers (``axil_awready``, ``axil_wready`` and
+``axil_arready`` are low), and a BIST start is ignored. The TAP keeps working.
 
 9.2 axi_rst_n
 -------------
@@ -354,7 +356,8 @@ is ignored. The TAP keeps working.
 ``axi_rst_n`` alone resets the AXI4-Lite interface and the CTRL register. A
 transaction in progress is lost, and the master must be reset with it. The
 counters, error log and all clk logic keep running. The port accepts no transfer
-until the internal ``axi_rst_n`` has released.
+from the assertion of ``axi_rst_n`` until the internal ``axi_rst_n`` has released,
+and ``axil_bvalid`` and ``axil_rvalid`` are low from the assertion.
 
 9.3 trst_n
 ----------

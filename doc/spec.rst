@@ -569,7 +569,20 @@ synchronizers (sf_rst_sync), whose output is a synchronous reset for the flops o
 its domain. Each slice registers its rst_n once at the pin before fanning it out,
 because the reset would otherwise have to reach about 5,200 flops within the 359 ps
 that the slice keeps of an input path (section 10.3). The extra cycle is hidden
-behind the invalidation sweep. The TAP state, the IR, the segment-insertion bits,
+behind the invalidation sweep.
+
+A synchronous reset acts only at the next edge, so the port handshakes are also
+gated by the synchronizer outputs, which fall with the asynchronous assertion.
+reqN_ready, decN_valid and cmp_credit are the AND of their flop and the
+synchronizer output of rst_n. The AXI4-Lite readies are the AND of their flop and
+the outputs of two synchronizers on axi_clk, one of axi_rst_n and one of rst_n, so
+that their release times against axi_clk. The logic that counts a transfer sees the
+gated value.
+axil_bvalid and axil_rvalid are gated with the synchronizer output of axi_rst_n.
+Only an assertion that falls inside the setup and hold window of an edge can leave
+the two sides of a port disagreeing about a transfer at that edge.
+
+The TAP state, the IR, the segment-insertion bits,
 the update stages, the lc_test_disable synchronizer and each slice's synchronizer
 of the BIST DONE into tck reset asynchronously on trst_n (DFFASRHQNx1), so trst_n
 works with tck stopped. The lc_test_disable synchronizer resets to 1, the others to 0.

@@ -80,6 +80,7 @@ module mekong_sf
 
   logic       port_rst_n;
   logic       axi_port_rst_n;
+  logic       csr_port_rst_n;
   logic [7:0] slice_rst_n;
   logic [1:0] ingress_rst_n;
   logic       distributor_rst_n;
@@ -96,6 +97,7 @@ module mekong_sf
     .test_mode         (test_mode),
     .port_rst_n        (port_rst_n),
     .axi_port_rst_n    (axi_port_rst_n),
+    .csr_port_rst_n    (csr_port_rst_n),
     .slice_rst_n       (slice_rst_n),
     .ingress_rst_n     (ingress_rst_n),
     .distributor_rst_n (distributor_rst_n),
@@ -290,6 +292,7 @@ module mekong_sf
     .rst_n             (csr_rst_n),
     .axi_clk           (axi_clk),
     .axi_rst_n         (axi_port_rst_n),
+    .port_rst_n        (csr_port_rst_n),
     .axil_awvalid      (axil_awvalid),
     .axil_awready      (axil_awready),
     .axil_awaddr       (axil_awaddr),

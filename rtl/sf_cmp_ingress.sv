@@ -139,6 +139,8 @@ module sf_cmp_ingress
     end
   end
 
-  assign cmp_credit = credit_q;
+  // port_rst_n falls with rst_n, without waiting for an edge, so that no
+  // credit leaves from the assertion of the reset.
+  assign cmp_credit = credit_q & port_rst_n;
 
 endmodule

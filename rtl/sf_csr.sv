@@ -9,6 +9,7 @@ module sf_csr
   input  logic                  rst_n,
   input  logic                  axi_clk,
   input  logic                  axi_rst_n,
+  input  logic                  port_rst_n,
   input  logic                  axil_awvalid,
   output logic                  axil_awready,
   input  logic [15:0]           axil_awaddr,
@@ -264,10 +265,15 @@ module sf_csr
   // axi_clk side
   // ==========================================================================
 
-  // The port stays closed while either reset is active
+  // The port stays closed while either reset is active. axi_rst_n and
+  // port_rst_n come straight from synchronizers on axi_clk and fall with their
+  // resets, without waiting for an edge, so the handshakes close at once.
+  // allow reopens them only after the internal resets have released.
   logic allow;
+  logic port_open;
 
-  assign allow = axi_rst_n & rst_n;
+  assign allow     = axi_rst_n & rst_n;
+  assign port_open = axi_rst_n & port_rst_n;
 
   // --------------------------------------------------------------------------
   // Write channels
@@ -291,8 +297,8 @@ module sf_csr
   assign unused_wdata = ^{axil_wdata[31:2], axil_wstrb[3:1]};
 
   assign write_fire   = aw_held_q & w_held_q & ~bvalid_q;
-  assign aw_held_next = ~write_fire & (aw_held_q | (axil_awvalid & awready_q));
-  assign w_held_next  = ~write_fire & (w_held_q | (axil_wvalid & wready_q));
+  assign aw_held_next = ~write_fire & (aw_held_q | (axil_awvalid & axil_awready));
+  assign w_held_next  = ~write_fire & (w_held_q | (axil_wvalid & axil_wready));
 
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
@@ -365,7 +371,7 @@ module sf_csr
   logic [31:0] read_word;
 
   assign read_fire    = ar_held_q & ~rvalid_q;
-  assign ar_held_next = ~read_fire & (ar_held_q | (axil_arvalid & arready_q));
+  assign ar_held_next = ~read_fire & (ar_held_q | (axil_arvalid & axil_arready));
 
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
@@ -430,12 +436,12 @@ module sf_csr
     end
   end
 
-  assign axil_awready = awready_q;
-  assign axil_wready  = wready_q;
-  assign axil_bvalid  = bvalid_q;
+  assign axil_awready = awready_q & port_open;
+  assign axil_wready  = wready_q & port_open;
+  assign axil_bvalid  = bvalid_q & axi_rst_n;
   assign axil_bresp   = berror_q ? SLVERR : OKAY;
-  assign axil_arready = arready_q;
-  assign axil_rvalid  = rvalid_q;
+  assign axil_arready = arready_q & port_open;
+  assign axil_rvalid  = rvalid_q & axi_rst_n;
   assign axil_rdata   = rdata_q;
   assign axil_rresp   = rerror_q ? SLVERR : OKAY;
 

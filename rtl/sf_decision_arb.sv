@@ -167,7 +167,7 @@ module sf_decision_arb
 
   assign space    = ~skid_valid_q;
   assign out_push = |grant;
-  assign out_pop  = out_valid_q & dec_ready;
+  assign out_pop  = dec_valid & dec_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !port_rst_n) begin
@@ -200,7 +200,9 @@ module sf_decision_arb
     end
   end
 
-  assign dec_valid = out_valid_q;
+  // port_rst_n falls with rst_n, without waiting for an edge, so that the port
+  // and the pop close together from the assertion of the reset.
+  assign dec_valid = out_valid_q & port_rst_n;
   assign dec_data  = out_data_q;
 
   // --------------------------------------------------------------------------

@@ -74,11 +74,12 @@ module sf_ijtag_seg (
     end
   end
 
-  // PASS and FAIL cross from clk unsynchronized. They are stable while DONE is
-  // set, which is the only time that their capture is used.
+  // PASS and FAIL cross from clk unsynchronized. They hold still from DONE
+  // until the next run starts, a reset included, and read as 0 while the
+  // synchronized DONE is low, since they are not reset.
   always_ff @(posedge tck) begin
     if (capture && csr_path) begin
-      csr_shift <= {pass, done_tck, start_tck};
+      csr_shift <= {pass & {8{done_tck}}, done_tck, start_tck};
     end else if (shift && csr_path) begin
       csr_shift <= {sib2_shift, csr_shift[9:1]};
     end
@@ -86,7 +87,7 @@ module sf_ijtag_seg (
 
   always_ff @(posedge tck) begin
     if (capture && fail_path) begin
-      fail_shift <= fail_addr;
+      fail_shift <= fail_addr & {64{done_tck}};
     end else if (shift && fail_path) begin
       fail_shift <= {ijtag_si, fail_shift[63:1]};
     end

@@ -211,10 +211,12 @@ module sf_mbist (
     read_addr[2] <= read_addr[1];
   end
 
+  // Held through a reset, which clears DONE alone: the segment sees DONE two
+  // tck edges late, and must never read it set beside another run's result.
+  // PASS and FAIL change only from the start of a run to its DONE.
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
-      pass      <= 8'd0;
-      fail_addr <= 64'd0;
+      // held
     end else if (state == DRAIN && state_next == MARCH) begin
       pass      <= 8'hff;
       fail_addr <= 64'd0;

@@ -28,7 +28,10 @@ module sf_req_ingress
   logic             head_valid_next;
   logic             skid_valid_next;
 
-  assign push = req_valid & ready_q;
+  // port_rst_n falls with rst_n, without waiting for an edge, so that the port
+  // and the push close together from the assertion of the reset.
+  assign req_ready = ready_q & port_rst_n;
+  assign push      = req_valid & req_ready;
   assign pop  = head_valid_q & head_pop;
 
   // --------------------------------------------------------------------------
@@ -89,7 +92,6 @@ module sf_req_ingress
     end
   end
 
-  assign req_ready  = ready_q;
   assign head_valid = head_valid_q;
   assign head_data  = head_data_q;
 

@@ -10,6 +10,7 @@ module sf_top_reset (
   input  logic       test_mode,
   output logic       port_rst_n,
   output logic       axi_port_rst_n,
+  output logic       csr_port_rst_n,
   output logic [7:0] slice_rst_n,
   output logic [1:0] ingress_rst_n,
   output logic       distributor_rst_n,
@@ -39,8 +40,19 @@ module sf_top_reset (
     .rst_n     (axi_port_rst_n)
   );
 
-  // The port handshake flops take the synchronizer output directly, so that
-  // reqN_ready, decN_valid and cmp_credit fall at the first edge of reset.
+  // rst_n on axi_clk, which closes the AXI4-Lite handshakes with rst_n and
+  // releases on axi_clk, so that it times against their own clock.
+  sf_rst_sync u_rst_sync_csr (
+    .clk       (axi_clk),
+    .arst_n    (rst_n),
+    .test_mode (test_mode),
+    .rst_n     (csr_port_rst_n)
+  );
+
+  // The synchronizer output falls with rst_n, without waiting for an edge.
+  // The port units gate their handshakes with it, so that reqN_ready,
+  // decN_valid and cmp_credit are low from the assertion of the reset; the
+  // leaf flops below act one edge later.
   assign port_rst_n = clk_sync_n;
 
   // --------------------------------------------------------------------------

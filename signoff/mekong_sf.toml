@@ -85,23 +85,37 @@ from   = ["rst_n", "axi_rst_n"]
 modes  = ["shift", "capture"]
 reason = "test mode bypasses the reset synchronizers, and the tester holds the resets still around shift and capture"
 
-# The synchronized reset asserts with rst_n and clears these port flops
-# through their D inputs, so that no port accepts a transfer from the first
-# edge of the reset on.
+# The synchronizer outputs fall with rst_n and axi_rst_n and reach these
+# flops through the AND gates of the port handshakes and the logic that
+# counts their transfers, without waiting for an edge.
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
-to     = ["u_cmp_ingress.credit_q", "u_dec0_arb.out_valid_q", "u_dec0_arb.skid_valid_q",
-          "u_dec1_arb.out_valid_q", "u_dec1_arb.skid_valid_q", "u_req0_ingress.ready_q",
-          "u_req1_ingress.ready_q"]
+to     = ["u_cmp_ingress.credit_q", "u_csr.ar_held_q", "u_csr.arready_q", "u_csr.aw_held_q",
+          "u_csr.awready_q", "u_csr.w_held_q", "u_csr.wready_q", "u_dec0_arb.grant_left",
+          "u_dec0_arb.grant_slot", "u_dec0_arb.out_data_q", "u_dec0_arb.out_valid_q",
+          "u_dec0_arb.skid_valid_q", "u_dec1_arb.grant_left", "u_dec1_arb.grant_slot",
+          "u_dec1_arb.out_data_q", "u_dec1_arb.out_valid_q", "u_dec1_arb.skid_valid_q",
+          "u_req0_ingress.head_valid_q", "u_req0_ingress.ready_q", "u_req0_ingress.skid_valid_q",
+          "u_req1_ingress.head_valid_q", "u_req1_ingress.ready_q", "u_req1_ingress.skid_valid_q"]
 modes  = ["func", "bist"]
-reason = "port flops cleared through D as the reset asserts; a sample taken as it falls settles within the reset, which the interface definition holds low for 4 cycles at least"
+reason = "the port handshakes and the transfer counts behind them close together as the reset asserts; only a flop whose edge meets the assertion in its setup and hold window can sample it late or go metastable, and it resolves within the cycle, before the leaf resets clear the clk side at the next edge"
+
+[[crossing]]
+scheme = "other"
+from   = ["axi_rst_n"]
+to     = ["u_csr.ar_held_q", "u_csr.arready_q", "u_csr.aw_held_q", "u_csr.awready_q",
+          "u_csr.berror_q", "u_csr.bvalid_q", "u_csr.cnt_clear_axi_q", "u_csr.cnt_en_axi_q",
+          "u_csr.err_clear_axi_q", "u_csr.proto_clear_axi_q", "u_csr.rerror_q", "u_csr.rvalid_q",
+          "u_csr.w_held_q", "u_csr.wready_q"]
+modes  = ["func", "bist"]
+reason = "the AXI4-Lite readies and the transfer counts behind them close together as the reset asserts, and the synthesized test-mode multiplexer of u_reset.u_rst_sync_axi keeps a redundant term of the raw reset in the synchronous reset of the other axi_clk flops; only a flop whose edge meets the assertion in its setup and hold window can sample it late or go metastable, and the synchronous reset clears it at the next axi_clk edge"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func", "bist"]
-reason = "asserted asynchronously and released through the two-flop synchronizer u_reset.u_rst_sync_clk"
+reason = "asserted asynchronously and released through the two-flop synchronizers u_reset.u_rst_sync_clk, and u_reset.u_rst_sync_csr on axi_clk for the AXI4-Lite handshakes"
 
 [[crossing]]
 scheme = "reset"

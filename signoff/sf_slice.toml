@@ -96,7 +96,7 @@ reason = "DONE leaves the BIST engine on clk and enters tck through u_ijtag.u_do
 [[crossing]]
 scheme = "static"
 from   = ["u_mbist.pass", "u_mbist.fail_addr"]
-reason = "PASS and FAIL hold still while DONE is set, the only time the segment's capture of them is read"
+reason = "PASS and FAIL change only during a run, which starts at least one DR scan after DONE has fallen, and a clk reset keeps them; the segment captures them only while its synchronized DONE is 1"
 
 [[crossing]]
 scheme = "other"

@@ -238,6 +238,9 @@ module mekong_sf_tb;
   bit                 running = 0;
   bit                 judged = 0;
   int                 reset_edges = 0;
+  int                 axi_reset_edges = 0;
+  logic [7:0]         reset_edge_ports[2] = '{default: '0};
+  logic [4:0]         axi_reset_edge_ports = '0;
   longint             release_cycle = -1;
   longint             first_ready_cycle = -1;
   longint             credits_since_reset = 0;
@@ -322,7 +325,8 @@ module mekong_sf_tb;
     cycle++;
     if (running) begin
       if (!rst_n) reset_edges++;
-      if (judged && !rst_n && reset_edges >= 4 && (axil_awready || axil_wready || axil_arready)) begin
+      if (!rst_n && reset_edges <= 2) reset_edge_ports[reset_edges - 1] = port_handshakes();
+      if (judged && !rst_n && reset_edges >= 1 && (axil_awready || axil_wready || axil_arready)) begin
         fail("the AXI4-Lite port is ready during rst_n");
       end
       sample_requests();
@@ -343,9 +347,40 @@ module mekong_sf_tb;
     end
   end
 
-  // Judged after two edges of reset
+  // Judged from the first edge of reset
   function automatic bit in_reset_window();
-    return !rst_n && reset_edges >= 2;
+    return !rst_n && reset_edges >= 1;
+  endfunction
+
+  // AXI4-Lite port during axi_rst_n
+  always @(posedge axi_clk) begin : axi_reset_watch
+    if (running && !axi_rst_n) begin
+      axi_reset_edges++;
+      if (axi_reset_edges == 1) axi_reset_edge_ports = axi_handshakes();
+      if (judged && (axil_awready || axil_wready || axil_arready)) fail("the AXI4-Lite port is ready during axi_rst_n");
+      if (judged && (axil_bvalid || axil_rvalid)) fail("an AXI4-Lite response is valid during axi_rst_n");
+    end
+  end
+
+  // Handshakes that move a transfer at the next edge
+  function automatic logic [7:0] port_handshakes();
+    return {req0_ready, req1_ready, dec0_valid, dec1_valid, cmp_credit, axil_awready, axil_wready, axil_arready};
+  endfunction
+
+  function automatic logic [4:0] axi_handshakes();
+    return {axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid};
+  endfunction
+
+  function automatic string handshake_names(logic [7:0] ports, bit axi_only);
+    string names[8] = '{"axil_arready", "axil_wready", "axil_awready", "cmp_credit", "dec1_valid", "dec0_valid",
+                        "req1_ready", "req0_ready"};
+    string axi_names[5] = '{"axil_rvalid", "axil_bvalid", "axil_arready", "axil_wready", "axil_awready"};
+    string text = "";
+    for (int i = 7; i >= 0; i--) begin
+      if (axi_only && i >= 5) continue;
+      if (ports[i]) text = {text, text == "" ? "" : " ", axi_only ? axi_names[i] : names[i]};
+    end
+    return text == "" ? "none" : text;
   endfunction
 
   task automatic sample_requests();
@@ -1117,8 +1152,8 @@ module mekong_sf_tb;
     endtask
 
     // rst_n alone, owed completions dropped
-    task automatic assert_rst_n();
-      #(period_ns * 0.3);
+    task automatic assert_rst_n(input real phase = 0.3);
+      #(period_ns * phase);
       rst_n_next = 1'b0;
       drive_pins();
       reset_edges = 0;
@@ -1255,14 +1290,14 @@ module mekong_sf_tb;
     // Quick poll of slice 7
     // A 12-bit shift moves every segment by one segment, so the update writes
     // back the values that each SIB and START already held.
-    task automatic quick_poll(output bit done, output bit [9:0] csr);
+    task automatic quick_poll(output bit done, output bit [9:0] csr, input bit to_select = 1'b1);
       bit data_in[$];
       bit data_out[$];
       data_in.push_back(1'b1);
       data_in.push_back(1'b1);
       for (int i = 1; i < 10; i++) data_in.push_back(1'b0);
       data_in.push_back(1'b0);
-      tap_shift_dr(data_in, data_out, 1'b1);
+      tap_shift_dr(data_in, data_out, to_select);
       for (int i = 0; i < 10; i++) csr[i] = data_out[1 + i];
       done = csr[1];
     endtask
@@ -1904,6 +1939,121 @@ module mekong_sf_tb;
     endtask
 
     // ==========================================================================
+    // Handshakes at the first edge of a reset
+    // ==========================================================================
+
+    real reset_phases[5] = '{0.05, 0.3, 0.5, 0.7, 0.95};
+    real axi_reset_phases[6] = '{0.1, 0.5, 0.9, 1.1, 1.5, 1.9};
+
+    task automatic check_reset_edges(input string what);
+      repeat (3) @(posedge clk);
+      for (int edge_index = 0; edge_index < 2; edge_index++) begin
+        if (reset_edge_ports[edge_index] != '0) begin
+          fail($sformatf("%s: %s high at edge %0d of rst_n", what, handshake_names(reset_edge_ports[edge_index], 1'b0),
+                         edge_index + 1));
+        end
+      end
+    endtask
+
+    // rst_n alone, with every port set to move at the next edge
+    // Both ports hold a decision behind a low decN_ready with their request
+    // buffers empty, and the AXI4-Lite port is idle. The second reset falls
+    // while the credits return after the first.
+    task automatic ports_at_reset_edge();
+      int         txn = 0;
+      logic [7:0] ports_before = '0;
+      foreach (reset_phases[i]) begin
+        string what = $sformatf("rst_n %0.2f cycles after an edge", reset_phases[i]);
+        int    waited = 0;
+
+        // Waiting decisions
+        ready_low_until = '{cycle + 100000, cycle + 100000};
+        enqueue(0, line_in(i, 200 + i), 20 + i, OP_READ, txn);
+        enqueue(1, line_in(7 - i, 210 + i), 30 + i, OP_READ, txn);
+        while (!(dec0_valid && dec1_valid && req0_ready && req1_ready) && waited < 200) begin
+          @(posedge clk);
+          waited++;
+        end
+        @(posedge clk);
+        #(period_ns * reset_phases[i]);
+        ports_before = port_handshakes();
+        assert_rst_n(0.0);
+        if ((ports_before | 8'b0000_1000) != 8'b1111_1111) begin
+          fail($sformatf("%s: only %s high before the reset", what, handshake_names(ports_before, 1'b0)));
+        end
+        check_reset_edges(what);
+        ready_low_until = '{0, 0};
+        release_rst_n();
+
+        // Returning credits
+        waited = 0;
+        while (credits_since_reset == 0 && waited < 100) begin
+          @(posedge clk);
+          waited++;
+        end
+        #(period_ns * reset_phases[i]);
+        ports_before = port_handshakes();
+        assert_rst_n(0.0);
+        if (ports_before != 8'b0000_1111) begin
+          fail($sformatf("%s during the credit return: %s high before the reset, expected cmp_credit and the AXI4-Lite readies",
+                         what, handshake_names(ports_before, 1'b0)));
+        end
+        check_reset_edges($sformatf("%s during the credit return", what));
+        release_rst_n();
+        wait_block_ready();
+        check_reset_release();
+      end
+    endtask
+
+    // axi_rst_n alone, with the port idle or a response waiting
+    task automatic axi_port_at_reset_edge();
+      logic [4:0]  ports_before = '0;
+      logic [1:0]  response = '0;
+      logic [31:0] data = '0;
+      bit          completed = 0;
+      for (int i = 0; i < $size(axi_reset_phases) + 2; i++) begin
+        bit    idle = i < $size(axi_reset_phases);
+        bit    write_access = i == $size(axi_reset_phases);
+        real   phase = idle ? axi_reset_phases[i] : 0.7;
+        string what = $sformatf("axi_rst_n %0.2f cycles after an axi_clk edge, port idle", phase);
+        if (!idle && write_access) what = "axi_rst_n with a write response waiting";
+        if (!idle && !write_access) what = "axi_rst_n with a read response waiting";
+        axil.hold_response = !idle;
+        fork
+          begin
+            if (!idle && write_access) axi_write(REG_CTRL, 32'h1, 4'hF, response, completed);
+            if (!idle && !write_access) axi_read(REG_ID, data, response, completed);
+          end
+          begin
+            if (!idle && write_access) wait (axil_bvalid && !axil_bready);
+            if (!idle && !write_access) wait (axil_rvalid && !axil_rready);
+            @(posedge axi_clk);
+            #(period_ns * phase);
+            ports_before = axi_handshakes();
+            if (idle ? ports_before != 5'b11100 : ports_before[write_access ? 1 : 0] != 1'b1) begin
+              fail($sformatf("%s: %s high before the reset", what, handshake_names(8'(ports_before), 1'b1)));
+            end
+            axil.abort      = !idle;
+            axi_reset_edges = 0;
+            axi_rst_n_next  = 1'b0;
+            drive_pins();
+          end
+        join
+        repeat (3) @(posedge axi_clk);
+        if (axi_reset_edge_ports != '0) begin
+          fail($sformatf("%s: %s high at the first axi_clk edge of axi_rst_n", what,
+                         handshake_names(8'(axi_reset_edge_ports), 1'b1)));
+        end
+        axil.abort         = 1'b0;
+        axil.hold_response = 1'b0;
+        #(period_ns * 0.5);
+        axi_rst_n_next = 1'b1;
+        drive_pins();
+        csr_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, $sformatf("ID read after %s", what));
+      end
+    endtask
+
+    // ==========================================================================
     // Run 5: each reset alone in mid-traffic
     // ==========================================================================
 
@@ -2050,6 +2200,9 @@ module mekong_sf_tb;
           bist_status(8'h00, "STATUS after trst_n in mid-scan");
         end
       join
+      drain();
+      ports_at_reset_edge();
+      axi_port_at_reset_edge();
       finish_traffic_checks();
     endtask
 
@@ -3215,6 +3368,102 @@ module mekong_sf_tb;
       check_counters();
     endtask
 
+    // ==========================================================================
+    // Run 10: BIST result read across rst_n
+    // ==========================================================================
+
+    // A scan leaves Run-Test/Idle and rst_n falls some clk cycles later,
+    // before or after its capture. DONE reaches tck two edges late, so the
+    // capture can still read DONE from before the reset, and must then read
+    // that run's PASS and FAIL. A quick poll of 12 bits needs a 12-bit segment
+    // in every slice, so a run read with FAIL inserted polls the whole chain.
+    task automatic bist_read_across_reset(input bit failing, input int first_offset, input int last_offset,
+                                          input int step);
+      bit          open_fail[SLICES] = '{default: 1'b0};
+      bit          done = 0;
+      bit [9:0]    csr = '0;
+      int          polls = 0;
+      int          read_done = 0;
+      int          read_idle = 0;
+      logic [7:0]  pass_expected = failing ? 8'h00 : 8'hFF;
+      logic [63:0] fail_expected = failing ? {8{8'h5A}} : 64'h0;
+      string       kind = failing ? "failing" : "passing";
+
+      open_fail[SLICES - 1] = failing;
+      if (failing) set_fault(1'b1, 8'h5A, 7'd77, 1'b1);
+      // SIB2 takes effect only behind an SIB1 that is already open
+      network_scan(all_zeros, all_ones, open_fail, $sformatf("opening SIB1 for the %s runs", kind));
+      if (failing) network_scan(all_zeros, all_ones, open_fail, "opening SIB2 of slice 7");
+      for (int offset = first_offset; offset <= last_offset; offset += step) begin
+        string what = $sformatf("%s run, rst_n %0d cycles after the scan left Run-Test/Idle", kind, offset);
+        int    exits = 0;
+
+        // Finished run
+        network_scan(all_ones, all_ones, open_fail, $sformatf("START of the %s run", what));
+        done  = 1'b0;
+        polls = 0;
+        while (!done && polls < 400) begin
+          if (failing) begin
+            network_scan(all_ones, all_ones, open_fail, $sformatf("polling DONE of the %s run", what));
+            done = 1'b1;
+            foreach (captured_csr[s]) if (!captured_csr[s][1]) done = 1'b0;
+          end else begin
+            quick_poll(done, csr, 1'b0);
+            captured_csr[SLICES - 1] = csr;
+          end
+          polls++;
+        end
+        if (captured_csr[SLICES - 1] !== {pass_expected, 2'b11} ||
+            (failing && captured_fail[SLICES - 1] !== fail_expected)) begin
+          fail($sformatf("%s: slice %0d CSR %b FAIL %h before the reset, expected CSR %b FAIL %h", what, SLICES - 1,
+                         captured_csr[SLICES - 1], captured_fail[SLICES - 1], {pass_expected, 2'b11},
+                         fail_expected));
+        end
+
+        // Scan cut by rst_n
+        exits = tap.idle_exits;
+        fork
+          network_scan(all_zeros, all_ones, open_fail, what);
+          begin
+            wait (tap.idle_exits != exits);
+            repeat (offset) @(posedge clk);
+            assert_rst_n();
+            repeat (5) @(posedge clk);
+            release_rst_n();
+          end
+        join
+        for (int s = 0; s < SLICES; s++) begin
+          bit wrong_fail = open_fail[s] && captured_fail[s] !== fail_expected;
+          if (captured_csr[s][0] !== 1'b1) fail($sformatf("%s: slice %0d START captured 0", what, s));
+          if (captured_csr[s][1] && (captured_csr[s][9:2] !== pass_expected || wrong_fail)) begin
+            fail($sformatf("%s: slice %0d reads DONE with PASS %h FAIL %h, expected the last run's PASS %h FAIL %h",
+                           what, s, captured_csr[s][9:2], captured_fail[s], pass_expected, fail_expected));
+          end
+        end
+        if (captured_csr[SLICES - 1][1]) read_done++;
+        else                             read_idle++;
+        wait_block_ready();
+        check_reset_release();
+      end
+      if (failing) set_fault(1'b0);
+      network_scan(all_zeros, all_zeros, all_zeros, $sformatf("closing the segments after the %s runs", kind));
+      note($sformatf("%s runs: slice 7 read DONE 1 in %0d captures across rst_n and DONE 0 in %0d", kind, read_done,
+                     read_idle));
+    endtask
+
+    task automatic test_bist_resets();
+      tck_next = 1'b1;
+      drive_pins();
+      tap.check_enable = 1'b1;
+      tap_idle(2);
+      forget_network();
+      load_ir(IR_MBIST_ACCESS);
+      bist_read_across_reset(1'b0, 0, 117, 3);
+      bist_read_across_reset(1'b1, 0, 48, 6);
+      drain();
+      bist_status(8'h00, "STATUS after the runs across rst_n");
+    endtask
+
   endclass
 
   // ==========================================================================
@@ -3251,6 +3500,7 @@ module mekong_sf_tb;
       "tracker":      max_cycles = 100000;
       "backpressure": max_cycles = 30000;
       "ordering":     max_cycles = 20000;
+      "bist_resets":  max_cycles = 600000;
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;
@@ -3270,6 +3520,7 @@ module mekong_sf_tb;
       "tracker":      bench.test_tracker();
       "backpressure": bench.test_backpressure();
       "ordering":     bench.test_ordering();
+      "bist_resets":  bench.test_bist_resets();
       default:        ;
     endcase
     finish_run();

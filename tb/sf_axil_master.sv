@@ -34,6 +34,9 @@ module sf_axil_master (
 
   // Set by the bench while it resets the port on purpose
   bit          abort = 0;
+
+  // Set by the bench to leave a response waiting
+  bit          hold_response = 0;
   int          errors = 0;
 
   // One access at a time
@@ -136,7 +139,9 @@ module sf_axil_master (
           end
         end
         PAUSE: begin
-          if (pause-- == 0) begin
+          if (hold_response) begin
+            waited = 0;
+          end else if (pause-- == 0) begin
             bready <= write_access;
             rready <= !write_access;
             phase = RESPONSE;

@@ -30,6 +30,7 @@ module sf_tap_master (
   realtime    update_time = 0.0;
   realtime    capture_time = 0.0;
   int         dr_shifts = 0;
+  int         idle_exits = 0;
 
   initial begin
     tms = 1'b1;
@@ -83,6 +84,7 @@ module sf_tap_master (
       $display("BENCH FAIL: TAP: tap_tdo_en is %b in state %s at %0t", tdo_en, state.name(), $realtime);
     end
     if (state == CAPTURE_DR) capture_time = $realtime;
+    if (state == RUN_TEST_IDLE && mode) idle_exits++;
     state = next_state(state, mode);
     if (state == EXIT1_DR) dr_shifts++;
   endtask

@@ -6,9 +6,11 @@
 # clk and axi_clk resets
 # ============================================================================
 
-# rst_n asserts without a clock and releases through u_reset.u_rst_sync_clk,
-# or in test mode reaches the reset tree directly. No outside edge is known,
-# so the reset tree is bounded to one clk period and has no hold check.
+# rst_n asserts without a clock and releases through u_reset.u_rst_sync_clk
+# and, for the AXI4-Lite handshakes, u_reset.u_rst_sync_csr on axi_clk, or in
+# test mode reaches the reset tree directly. Through the synchronizers' clears
+# it also reaches the gated port handshakes. No outside edge is known, so all
+# of it is bounded to one clk period and has no hold check.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

@@ -153,7 +153,7 @@ module sf_ijtag_seg_tb;
     scan(CSR_LENGTH, 128'h1, data_out);
     check(data_out[0] == 1'b1, "SIB1 captures open");
     check(data_out[1] == 1'b0 && data_out[2] == 1'b0, "START and DONE capture low");
-    check(data_out[10:3] == pass, $sformatf("PASS captured %02x", data_out[10:3]));
+    check(data_out[10:3] == 8'h00, $sformatf("PASS captured %02x with DONE low", data_out[10:3]));
     check(data_out[11] == 1'b0, "SIB2 captures closed");
 
     // START on the falling edge of Update-DR

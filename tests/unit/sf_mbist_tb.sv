@@ -364,6 +364,8 @@ module sf_mbist_tb;
     logic [511:0] data;
     logic [127:0] word;
     logic [127:0] written [2][4];
+    logic [7:0]   pass_held;
+    logic [63:0]  fail_held;
 
     // Reset sweep
     step(2);
@@ -373,7 +375,7 @@ module sf_mbist_tb;
     close_sequence(256);
     $display("reset sweep: ready %0d cycles after rst_n release", cycles);
     check(cycles <= 260, "reset sweep too long");
-    check(!active && !done && pass == 8'h00 && fail_addr == '0, "state after the reset sweep");
+    check(!active && !done, "state after the reset sweep");
     check_all_zero("after the reset sweep");
     check_gated_quiet(20);
 
@@ -517,12 +519,15 @@ module sf_mbist_tb;
     wait (u_mbist.state == 2'd3);
     step(700);
     idle      = 1'b0;
+    pass_held = pass;
+    fail_held = fail_addr;
     expect_sequence(1'b0);
     reset();
     wait_ready(400, cycles);
     close_sequence(256);
     step(300);
-    check(!hold && ready && !done && !active && pass == 8'h00, "START held through rst_n starts nothing");
+    check(!hold && ready && !done && !active, "START held through rst_n starts nothing");
+    check(pass == pass_held && fail_addr == fail_held, "PASS and FAIL held through rst_n");
     check_all_zero("after rst_n during a run");
     start_tck = 1'b0;
     step(6);

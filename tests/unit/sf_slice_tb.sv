@@ -589,7 +589,8 @@ module sf_slice_tb #(
     // SIB1 at the first edge and is updated at the falling edge. A TAP cannot
     // move this fast, only the slice's own ports. The DONE captured there left
     // the synchronizer's first stage at the first edge, so it must be that
-    // stage's reset value and not the DONE from before trst_n.
+    // stage's reset value and not the DONE from before trst_n. PASS holds the
+    // last run's result only while DONE is 1, so it is not judged here.
     ijtag_sel   = 1'b1;
     ijtag_shift = 1'b1;
     ijtag_si    = 1'b1;
@@ -606,11 +607,11 @@ module sf_slice_tb #(
     ijtag_capture = 1'b0;
     ijtag_shift_update(12, CSR_OPEN, status);
     $display("BIST: capture at the second tck edge after trst_n: %s", csr_text(status));
-    if (status !== {1'b0, 8'hff, 3'b001}) fail($sformatf("capture at the second tck edge after trst_n: %s", csr_text(status)));
+    if ((status & 12'h807) !== 12'h001) fail($sformatf("capture at the second tck edge after trst_n: %s", csr_text(status)));
 
     // Close SIB1
     ijtag_scan(12, 12'h000, status);
-    if (status !== {1'b0, 8'hff, 3'b001}) fail($sformatf("capture after trst_n: %s", csr_text(status)));
+    if ((status & 12'h807) !== 12'h001) fail($sformatf("capture after trst_n: %s", csr_text(status)));
     ijtag_sel = 1'b0;
     @(negedge tck);
     tck_run = 1'b0;
