@@ -217,6 +217,11 @@ module mekong_sf_tb;
     return 16'(16'h0100 + 16'h20 * slice + 4 * counter);
   endfunction
 
+  // Shortest BIST run of an idle slice, from the synchronized START to DONE:
+  // 3 cycles of synchronization and edge detect, 2,560 of March C- (10N with
+  // N = 256), 2 of read pipeline tail and 256 of invalidation sweep.
+  localparam int BIST_CYCLES_MIN = 3 + 2560 + 2 + 256;
+
   // ==========================================================================
   // Bench state
   // ==========================================================================
@@ -1650,6 +1655,7 @@ module mekong_sf_tb;
       realtime     previous_capture = 0.0;
       realtime     end_time = 0.0;
       int          polls = 0;
+      int          bist_cycles = 0;
       int          txn = 0;
       logic [45:0] blocked_line = '0;
       logic [45:0] release_line = '0;
@@ -1757,10 +1763,19 @@ module mekong_sf_tb;
           fail($sformatf("slice %0d CSR reads %b after the run, expected PASS all ones, DONE and START", s, captured_csr[s]));
         end
       end
-      $display("FIGURE bist_cycles %0d", int'((done_time - start_time - poll_time) / period_ns));
+
+      // Run time
+      // The START update comes before the synchronized START, and the capture
+      // that first read DONE after it, so the figure never falls below the run.
+      bist_cycles = int'((done_time - start_time) / period_ns);
+      $display("FIGURE bist_cycles %0d", bist_cycles);
       $display("FIGURE tap_bist_cycles %0d", int'((end_time - begin_time) / period_ns));
-      note($sformatf("BIST: DONE seen %0.0f cycles after START (poll interval %0.0f cycles)",
-                     (done_time - start_time) / period_ns, poll_time / period_ns));
+      note($sformatf("BIST: DONE seen %0d cycles after the START update (poll interval %0.0f cycles)",
+                     bist_cycles, poll_time / period_ns));
+      if (bist_cycles < BIST_CYCLES_MIN) begin
+        fail($sformatf("BIST run measured as %0d cycles, below the %0d that the run takes", bist_cycles,
+                       BIST_CYCLES_MIN));
+      end
 
       // START cleared
       network_scan(all_zeros, all_ones, all_zeros, "clearing START");
