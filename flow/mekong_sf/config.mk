@@ -208,6 +208,19 @@ export TOP_HOLD_BRANCH_CELL   = HB1xp67_ASAP7_75t_R
 # sign-off does (run 033).
 export TOP_HOLD_BRANCH_SETUP  = 55
 
+# The clock stages ahead of the slices stop where the paths from the slices
+# into the spine would keep less than 20 ps of setup at SS in the flow's
+# timing, the amount by which it reads the port paths better than sign-off.
+export TOP_SLICE_STAGE_MARGIN = 20
+
+# After the last setup repair, the cells on the 20 worst paths of each end
+# short of the setup margin go to the low threshold (post_route.tcl).
+export TOP_THRESHOLD_PATHS    = 20
+
+# Then the cells of the 300 worst ends still short of it are resized one by
+# one, each change kept where the cell and its drivers gain (setup_eco.tcl).
+export TOP_ECO_ENDS           = 300
+
 # ----------------------------------------------------------------------------
 # Routing and GDS
 # ----------------------------------------------------------------------------

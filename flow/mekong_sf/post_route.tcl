@@ -178,7 +178,11 @@ if { [pad_hold_branches $::env(TOP_HOLD_MARGIN)] } {
 # stages as keep its registers ahead of the spine's at both corners, so the
 # paths from the slices into the spine keep their setup. The stages go
 # ahead of the leaf buffer, whose drive into the slice stays as built. No
-# repair follows, since only the slices' own paths move.
+# repair follows, since only the slices' own paths move. Each stage launches
+# those paths one stage later, though, and the long ones from the upper rows
+# into the spine keep less setup than the repair's margin, so no more stages
+# go in than their slack at SS pays for, less TOP_SLICE_STAGE_MARGIN, since
+# sign-off reads them worse than this timing does.
 set pins [concat {*}[lmap row { 0 1 2 3 } { slice_clock_pins $row }]]
 set slice_gaps {}
 set stage_delays {}
@@ -194,8 +198,13 @@ foreach corner { slow fast } {
 }
 utl::info FLW 869 [format "Slice registers clocked %.1f ps (slow) and %.1f ps (fast) ahead of the spine's." \
   {*}$slice_gaps]
+set slice_cells [get_cells -of_objects $pins]
+set slice_setup [get_property [lindex [find_timing_paths -path_delay max -corner slow \
+  -from $slice_cells -group_path_count 1] 0] slack]
+utl::info FLW 871 [format "Paths from the slices into the spine keep %.1f ps of setup at SS." $slice_setup]
 set stages [expr { max(0, int(floor(min([lindex $slice_gaps 0] / [lindex $stage_delays 0], \
-  [lindex $slice_gaps 1] / [lindex $stage_delays 1])))) }]
+  [lindex $slice_gaps 1] / [lindex $stage_delays 1], \
+  ($slice_setup - $::env(TOP_SLICE_STAGE_MARGIN)) / [lindex $stage_delays 0])))) }]
 global_route -start_incremental
 foreach pin $pins {
   set number [regsub -all {\D} [get_full_name [get_cells -of_objects $pin]] ""]
@@ -210,3 +219,25 @@ if { $stages > 0 } {
 } else {
   global_route -end_incremental
 }
+
+# Setup on the final wires
+# Routing the repairs above moves the paths again, and sign-off reads the
+# deepest spine paths and the long ones from the upper slices about 10 ps,
+# and up to 25 ps, worse than this timing does (run 039). A last repair on
+# the routed and extracted wires changes sizes, thresholds and pin order
+# only. It weighs area against slack and stops short of some of those ends,
+# so the cells on the paths still short of the setup margin then go to the
+# low threshold, and the cells of the worst of those ends are resized one by
+# one (setup_eco.tcl). Only the nets of changed cells and of hold buffers are
+# routed again.
+source [file join [file dirname [info script]] setup_eco.tcl]
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -skip_buffering -skip_buffer_removal \
+  -skip_gate_cloning
+utl::info FLW 874 "[lower_threshold $::env(TOP_SETUP_MARGIN) $::env(TOP_THRESHOLD_PATHS)] cells on paths short of the setup margin moved to the low threshold."
+utl::info FLW 875 "[resize_setup_ends $::env(TOP_SETUP_MARGIN) $::env(TOP_ECO_ENDS)] cells resized on the ends short of the setup margin."
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+routed_again
+set worst [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1 -sort_by_slack] 0]
+utl::info FLW 873 [format "Worst setup slack on the final wires: %.1f ps at SS, at %s." \
+  [get_property $worst slack] [get_full_name [get_property $worst endpoint]]]
