@@ -555,11 +555,20 @@ tree, and the CSR's crossings from axi_clk to clk need it (run 032). tck reaches
 Last, the slices' registers, which are four fifths of the block's, are set
 against the top's. Each slice's view records the mean arrival of its registers
 behind its clk pin, and BUFx4f stages go ahead of each slice's leaf clock buffer,
-as many as keep the slices' registers ahead of the top's at both corners. One
-stage moves them 21 ps later at SS and 10 ps at FF, which leaves them 2 ps ahead
-at SS and 13 ps at FF. The mean over all registers, from which the block's port
-budgets count when it is timed flat, then lies within 11 ps of the top's own
-mean, which sign-off uses (run 035).
+as many as keep the slices' registers ahead of the top's at both corners, and no
+more than the setup of the paths from the slices into the spine pays for, less
+20 ps. In run 035 one stage moved them 21 ps later at SS and 10 ps at FF, which
+left them 2 ps ahead at SS and 13 ps at FF, and the mean over all registers, from
+which the block's port budgets count when it is timed flat, lay within 11 ps of
+the top's own mean, which sign-off uses. In run 039 those paths kept 7 ps before
+the stages, so none went in, and the slices' registers stay 55 ps ahead at SS and
+48 ps at FF.
+
+A last step on the routed and extracted wires repairs setup by sizes and
+thresholds, moves the regular-threshold cells on the paths still short of the
+40 ps margin to the low threshold, and resizes the cells of the 300 worst of
+those ends one at a time, because sign-off reads the deepest spine paths about
+10 ps worse than the flow's timing (run 039).
 
 7.3 Resets
 ----------

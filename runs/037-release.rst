@@ -44,7 +44,9 @@ reset). The top::
 
 Its goal items read ``die_area_um2`` 2.8912e+05 (at most 2.892e+05), that is
 308.232 x 937.980 um = 289,115 um2, with the four bench goals met (0.939
-lookups a cycle, 10 cycles a decision, 2,721 and 9,200 BIST cycles). Its size
+lookups a cycle, 10 cycles a decision, 2,721 and 9,200 BIST cycles; the
+2,721 was a lower bound of the run, which run 039 measures as 3,063 to the
+capture that first read DONE). Its size
 item reads 40,387 cells (at most 45,000; 30,000 planned), and its mutant draw
 30 of 30 and 20 of 20. The slack is +5.8 ps of setup and +3.1 ps of hold, as
 recorded. Both record checks found every figure equal to

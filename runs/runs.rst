@@ -40,4 +40,9 @@ Run  Level      Stage      WNS ps  TNS ps    Hold ps  Overflow                  
 037  mekong_sf  sign-off   +5.8    0         +3.1     --                         0    release 1.0, release bars, PASS
 038  sf_slice   drc        --      --        --       --                         0    release layout, 180 windows
 038  mekong_sf  drc        --      --        --       --                         0    release layout, 2,134 windows
+039  mekong_sf  routed     -54.8   -327      +9.2     --                         --   new RTL, two slice clock stages
+039  mekong_sf  routed     -12.4   -41       +9.2     --                         --   slice stages bounded, none added
+039  mekong_sf  routed     -3.1    -6        +9.2     --                         --   low threshold on short ends
+039  sf_slice   sign-off   +23.3   0         +10.1    --                         0    new RTL, 4,734 um2 cells, PASS
+039  mekong_sf  sign-off   +0.6    0         +9.2     --                         0    new RTL, 8,968 um2 cells, PASS
 ===  =========  =========  ======  ========  =======  =========================  ===  ===============================
