@@ -199,7 +199,7 @@ DR-38  The integration notes said that the IDCODE            minor     No design
                                                                        u_tap.idcode_q registers and their capture logic
                                                                        in the layout.
 DR-39  Three DRC draws of 583 of the top's 2,914 windows     minor     make drc-windows places each streamed window by     make drc-windows over the draws listed
-       passed, but how many distinct windows they judged               its vias and counts the distinct ones. The windows  in runs 037 and 038
+       passed, but how many distinct windows they judged               its vias and counts the distinct ones. The windows  in runs 037, 038 and 039
        together was not counted.                                       not judged stay open in the README with their
                                                                        count.
 DR-40  The README listed the cell counts of the locked       minor     The README states them as the size check's plans    sign-off size check of both levels, run

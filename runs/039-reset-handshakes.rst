@@ -204,9 +204,11 @@ the hand-off notes carry these figures.
 - The layout differences from release 1.0 at global routing, and the
   10 ps by which sign-off reads the deepest spine paths worse than the
   flow's own timing, have no found cause.
-- DRC was judged on each sign-off run's own draw of windows only (583 of
-  2,914 at the top and 63 of 312 at the slice); no further draws were made
-  on these layouts.
+- DRC: besides the sign-off draws, ``--only drc --seed N`` passed for seeds
+  2 and 3 at the top and 2 to 5 at the slice. ``make drc-windows`` counts
+  1,175 of the top's 2,914 windows judged (583, then 334 and 258 new) and 152
+  of the slice's 312 (63, then 39, 22, 13 and 15 new). The other 1,739 and
+  160 windows were not judged.
 - The tests of the new reset behavior ran on the RTL in the bench and on
   the netlists in sign-off's gatesim; no test drives a reset at a chosen
   point between two edges on the netlist.
