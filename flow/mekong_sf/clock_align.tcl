@@ -18,8 +18,12 @@ proc delay_stage { net name } {
   set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   foreach iterm $loads {
+    # A kept stage among the loads, one ahead of a slice, moves with them.
+    set kept [[$iterm getInst] isDoNotTouch]
+    [$iterm getInst] setDoNotTouch 0
     $iterm disconnect
     $iterm connect $output
+    [$iterm getInst] setDoNotTouch $kept
   }
   [$inst findITerm A] connect $net
   [$inst findITerm Y] connect $output
@@ -91,4 +95,69 @@ proc report_slice_clocks { } {
     utl::info FLW 864 [format "Slices of row %d clocked at %.1f ps (slow) and %.1f ps (fast)." \
       $row [row_arrival $row slow] [row_arrival $row fast]]
   }
+}
+
+proc drives_slice { inst } {
+  # Whether a clock buffer leads, through single-load stages, to a slice's
+  # clk pin
+  for { set hop 0 } { $hop < 8 } { incr hop } {
+    set output [$inst findITerm Y]
+    if { $output == "NULL" || [$output getNet] == "NULL" } {
+      return 0
+    }
+    set loads [lmap iterm [[$output getNet] getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+    if { [llength $loads] != 1 } {
+      return 0
+    }
+    set inst [[lindex $loads 0] getInst]
+    if { [[$inst getMaster] isBlock] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc tap_of_register { pin } {
+  # Row of the trunk tap above a register's clock pin, or -1
+  set net [[[ord::get_db_block] findITerm [get_full_name $pin]] getNet]
+  for { set hop 0 } { $hop < 32 && $net != "NULL" } { incr hop } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return -1
+    }
+    if { [regexp {^clk_tap(\d)_1$} [[$driver getInst] getName] match row] } {
+      return $row
+    }
+    set input [[$driver getInst] findITerm A]
+    if { $input == "NULL" } {
+      return -1
+    }
+    set net [$input getNet]
+  }
+  return -1
+}
+
+proc branch_stage { net loads name } {
+  # One buffer between a clock net and some of its loads, placed beside the
+  # net's driver and kept. Returns the stage's input, as the load list of a
+  # stage ahead of it.
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(TOP_AXI_DELAY_CELL)]
+  set inst [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  foreach iterm $loads {
+    set kept [[$iterm getInst] isDoNotTouch]
+    [$iterm getInst] setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $output
+    [$iterm getInst] setDoNotTouch $kept
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  set box [[[$net getFirstOutput] getInst] getBBox]
+  $inst setLocation [$box xMin] [$box yMax]
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+  return [list [$inst findITerm A]]
 }

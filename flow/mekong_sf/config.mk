@@ -202,6 +202,12 @@ export TOP_SETUP_MARGIN       = 40
 export TOP_AXI_LEAD           = 25
 export TOP_HOLD_BRANCH_CELL   = HB1xp67_ASAP7_75t_R
 
+# Hold repair on the routed wires pads no path below 25 ps of setup at SS.
+# Timed flat across the hierarchy, the dec1_ready paths into the decision
+# registers read 19.7 ps less setup than the flow's timing gives them, and
+# hold buffers on their shared branches had left them 15 ps (run 040).
+export TOP_HOLD_SETUP_MARGIN  = 25
+
 # A hold buffer on a short branch after routing goes only where the paths
 # through that pin keep 55 ps of setup at SS: 31 ps for the buffer itself
 # and about 20 ps by which the flow reads the port paths better than

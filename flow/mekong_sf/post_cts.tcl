@@ -45,6 +45,48 @@ while { [tcl::mathop::+ {*}$gap] > $stage_delay / 2 } {
 utl::info FLW 862 [format "After %d stages axi_clk arrives %.1f ps (slow) and %.1f ps (fast) ahead of clk." \
   $stages {*}$gap]
 
+# Slices against the spine
+# The tree builder levels the spine's registers with the latest registers
+# inside the slices, so the slices' registers as a whole are clocked ahead
+# of the spine's. Left so until routing, the hold repair pads every path out
+# of a slice for that lead, the lane outputs and the paths into the spine
+# among them, and the lead grows in routing, since the deep spine trees
+# slow down more than the slices' branches. Each slice's leaf clock buffer
+# therefore gets stages now, as many as bring the slices' mean register
+# arrival (clk pin plus the view's mean insertion) nearest the spine's at
+# the fast corner, where flat hold binds. A stage costs about twice as much
+# at the slow corner, where the slices then come out a little later than
+# the spine after routing (run 040: 8.7 ps later at SS, 15.9 ps ahead at
+# FF).
+set slice_pins [concat {*}[lmap row { 0 1 2 3 } { slice_clock_pins $row }]]
+set slice_gaps {}
+set slice_stage_delays {}
+foreach corner { slow fast } {
+  set file [open $::env(SLICE_VIEWS)/sf_slice_$corner.insertion]
+  set insertion [lindex [read $file] 1]
+  close $file
+  set slices [expr { [tcl::mathop::+ {*}[lmap pin $slice_pins { pin_arrival $pin $corner }]] \
+    / [llength $slice_pins] + $insertion }]
+  lappend slice_gaps [expr { [mean_clock_arrival clk $corner] - $slices }]
+  lappend slice_stage_delays [expr { [pin_arrival [get_pins axi_delay_2/Y] $corner] \
+    - [pin_arrival [get_pins axi_delay_1/Y] $corner] }]
+}
+utl::info FLW 876 [format "Slice registers clocked %.1f ps (slow) and %.1f ps (fast) ahead of the spine's." \
+  {*}$slice_gaps]
+set slice_stages [expr { max(0, round([lindex $slice_gaps 1] / [lindex $slice_stage_delays 1])) }]
+foreach pin $slice_pins {
+  set number [regsub -all {\D} [get_full_name [get_cells -of_objects $pin]] ""]
+  for { set index 1 } { $index <= $slice_stages } { incr index } {
+    leaf_stage $pin "slice${number}_lead_$index"
+  }
+}
+if { $slice_stages > 0 } {
+  detailed_placement
+  estimate_parasitics -placement
+}
+report_slice_clocks
+utl::info FLW 877 "$slice_stages stages ahead of each slice's leaf clock buffer after the tree."
+
 # The mean arrivals moved, so the port budgets are read once more.
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]

@@ -129,14 +129,54 @@ lappend gaps axi $chain_end [expr { [mean_clock_arrival clk slow] + [mean_clock_
 # The first stage at a tap drives the whole tree below it and costs more
 # than the stage delay, so a branch rather stops a little short.
 set added {}
+set tap_ends [dict create]
 global_route -start_incremental
 foreach { branch net gap } $gaps {
   set stages [expr { int(floor($gap / $stage_delay + 0.25)) }]
   for { set index 1 } { $index <= $stages } { incr index } {
     set net [delay_stage $net "${branch}_align_$index"]
   }
+  dict set tap_ends $branch $net
   if { $stages > 0 } {
     lappend added "$branch $stages"
+  }
+}
+
+# Registers of the upper taps
+# The stages above level the rows' slices, and with them the registers that
+# each upper tap's own tree clocks. That tree is shallow, while the spine's
+# below tap 0 is deep and slows down more in routing, so the upper taps'
+# registers come out ahead of the spine's. The port registers among them
+# then lie furthest from the mean. Each upper tap's register tree therefore
+# gets stages of its own, between the tap and the tree, by the rule of the
+# taps, against the mean of all the clk registers.
+set tap_registers [dict create]
+foreach pin [register_clock_pins clk] {
+  dict lappend tap_registers [tap_of_register $pin] $pin
+}
+foreach row { 1 2 3 } {
+  if { ![dict exists $tap_registers $row] } {
+    continue
+  }
+  set pins [dict get $tap_registers $row]
+  set net [dict get $tap_ends clk_tap$row]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && ![drives_slice [$iterm getInst]] } {
+      lappend loads $iterm
+    }
+  }
+  set gap 0
+  foreach corner { slow fast } {
+    set gap [expr { $gap + [mean_clock_arrival clk $corner] \
+      - [tcl::mathop::+ {*}[lmap pin $pins { pin_arrival $pin $corner }]] / [llength $pins] }]
+  }
+  set stages [expr { int(floor($gap / $stage_delay + 0.25)) }]
+  for { set index 1 } { $index <= $stages } { incr index } {
+    set loads [branch_stage $net $loads "clk_tap${row}_registers_$index"]
+  }
+  if { $stages > 0 } {
+    lappend added "registers of clk_tap$row $stages"
   }
 }
 utl::info FLW 865 [format "Stage of %.1f ps over both corners; stages added: %s." $stage_delay \
@@ -159,7 +199,7 @@ global_route -start_incremental
 read_port_references $::env(TOP_SDC) $::env(TOP_PORT_CLOCKS)
 unpad_setup_misses
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -setup_margin $::env(TOP_HOLD_SETUP_MARGIN)
 routed_again
 global_route -start_incremental
 if { [pad_hold_branches $::env(TOP_HOLD_MARGIN)] } {
@@ -169,20 +209,20 @@ if { [pad_hold_branches $::env(TOP_HOLD_MARGIN)] } {
 }
 
 # Slices against the spine
-# The tree builder levels the spine's registers with the latest registers
-# inside the slices, so the slices' registers as a whole are clocked about
-# 24 ps ahead of the spine's at both corners (run 034). Timed flat, four
-# fifths of the registers are the slices', and the port budgets' mean
-# arrival moves ahead of the spine's by about 20 ps, which costs the
-# dec*_ready ends their hold. Each slice's leaf clock buffer gets as many
-# stages as keep its registers ahead of the spine's at both corners, so the
-# paths from the slices into the spine keep their setup. The stages go
-# ahead of the leaf buffer, whose drive into the slice stays as built. No
-# repair follows, since only the slices' own paths move. Each stage launches
-# those paths one stage later, though, and the long ones from the upper rows
-# into the spine keep less setup than the repair's margin, so no more stages
-# go in than their slack at SS pays for, less TOP_SLICE_STAGE_MARGIN, since
-# sign-off reads them worse than this timing does.
+# The stages put ahead of the slices after the tree (post_cts.tcl) level the
+# slices' registers with the spine's at the fast corner. Routing can still
+# leave them ahead at both corners, and timed flat, four fifths of the
+# registers are the slices', so the port budgets' mean arrival would move
+# ahead of the spine's and cost the dec*_ready ends their hold. Each slice's
+# leaf clock buffer then gets as many more stages as keep its registers
+# ahead of the spine's at both corners, so the paths from the slices into
+# the spine keep their setup. The stages go ahead of the leaf buffer, whose
+# drive into the slice stays as built. No repair follows, since only the
+# slices' own paths move. Each stage launches those paths one stage later,
+# though, and the long ones from the upper rows into the spine keep less
+# setup than the repair's margin, so no more stages go in than their slack
+# at SS pays for, less TOP_SLICE_STAGE_MARGIN, since sign-off reads them
+# worse than this timing does.
 set pins [concat {*}[lmap row { 0 1 2 3 } { slice_clock_pins $row }]]
 set slice_gaps {}
 set stage_delays {}
@@ -236,7 +276,7 @@ repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -skip_buffering -ski
   -skip_gate_cloning
 utl::info FLW 874 "[lower_threshold $::env(TOP_SETUP_MARGIN) $::env(TOP_THRESHOLD_PATHS)] cells on paths short of the setup margin moved to the low threshold."
 utl::info FLW 875 "[resize_setup_ends $::env(TOP_SETUP_MARGIN) $::env(TOP_ECO_ENDS)] cells resized on the ends short of the setup margin."
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -setup_margin $::env(TOP_HOLD_SETUP_MARGIN)
 routed_again
 set worst [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1 -sort_by_slack] 0]
 utl::info FLW 873 [format "Worst setup slack on the final wires: %.1f ps at SS, at %s." \
