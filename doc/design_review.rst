@@ -188,11 +188,11 @@ DR-36  About 7,800 hold buffers, a tenth of the top's        minor     None for 
                                                                        that area and power means rebuilding the top's
                                                                        clock tree and hold repair, the first job after
                                                                        the release.
-DR-37  The integration notes said that any skew between the  moderate  The notes now give the worst slack of each way      make timing-figures, runs 037 and
-       clk and axi_clk pins comes out of the crossing                  between the two clocks at SS and FF, and the skew   039; doc/integration.rst section
+DR-37  The integration notes said that any skew between the  moderate  The notes now give the worst slack of each way      make timing-figures, runs 037, 039
+       clk and axi_clk pins comes out of the crossing                  between the two clocks at SS and FF, and the skew   and 040; doc/integration.rst section
        paths, but gave no figure for the skew that the                 tolerated at the pins, with the block's own 25 ps   2.1, handoff/README.rst
-       block tolerates.                                                lead of axi_clk: on the layout of run 039, axi_clk
-                                                                       up to 13.2 ps later and 42.4 ps earlier than clk.
+       block tolerates.                                                lead of axi_clk: on the layout of run 040, axi_clk
+                                                                       up to 47.8 ps later and 7.3 ps earlier than clk.
 DR-38  The integration notes said that the IDCODE            minor     No design change for 1.0. The notes now say what    +test=bist, which reads the IDCODE
        manufacturer code is set at chip integration, while             the hand-off carries, and that changing any field   through the TAP, in sign-off's bench and
        0x15F0_1001 is a constant in the hardened netlist.              needs a rebuild or an engineering change of the     gatesim checks

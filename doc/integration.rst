@@ -48,39 +48,41 @@ Inside the block, the layout flow delays the axi_clk tree so that axi_clk
 reaches its registers ahead of clk: 25 ps ahead of the mean clk arrival, as the
 flow counts it over the slices' registers through their timing views
 (``TOP_AXI_LEAD``). Timed flat on the final layout, the 84 axi_clk registers
-arrive on average 8.0 ps (SS) and 27.8 ps (FF) ahead of the top's own 9,782 clk
-registers. This alignment is part of the signed-off timing, and the chip must not
-repeat it.
+arrive on average 24.0 ps (SS) and 29.5 ps (FF) ahead of the top's own 9,782
+clk registers. This alignment is part of the signed-off timing, and the chip
+must not repeat it.
 
 The worst slack of the paths between the two clocks, in func mode, timed flat on
-the final layout of run 039 with both levels' extracted parasitics (``make
+the final layout of run 040 with both levels' extracted parasitics (``make
 timing-figures``), is given below in ps. The slack is after the block's own clock
 uncertainty of 28 ps for setup and 8 ps for hold.
 
 ======  =====================  =====================  =====================  =====================
 Corner  clk to axi_clk setup   clk to axi_clk hold    axi_clk to clk setup   axi_clk to clk hold
 ======  =====================  =====================  =====================  =====================
-SS      +65.6                  +50.2                  +82.3                  +144.7
-FF      +248.5                 +13.2                  +491.3                 +42.4
+SS      +7.3                   +97.6                  +56.9                  +167.1
+FF      +206.9                 +47.8                  +486.5                 +54.3
 ======  =====================  =====================  =====================  =====================
 
 axi_clk arriving at its pin later than clk adds to the setup slack of clk to
 axi_clk and to the hold slack of axi_clk to clk, and takes from the other two.
 The block as signed off therefore tolerates, at its pins:
 
-- axi_clk up to 13.2 ps later than clk, bound by the hold of clk to axi_clk at
-  FF (50.2 ps at SS, bound by the same path);
-- axi_clk up to 42.4 ps earlier than clk, bound by the hold of axi_clk to clk
-  at FF (65.6 ps at SS, bound by the setup of clk to axi_clk).
+- axi_clk up to 47.8 ps later than clk, bound by the hold of clk to axi_clk at
+  FF (56.9 ps at SS, bound by the setup of axi_clk to clk);
+- axi_clk up to 7.3 ps earlier than clk, bound by the setup of clk to axi_clk
+  at SS (54.3 ps at FF, bound by the hold of axi_clk to clk).
 
-The worst paths from clk to axi_clk end on the scan input of a CSR register,
-which the func mode times with the others. These figures come from the
-project's flat timing, since sign-off does not report slack by clock pair. Flat
-timing counts the port budgets from the mean over every register, the slices'
-included, which on this layout lie 55 ps ahead of the spine's at SS, so it
-misses hold by 33.8 ps at FF where sign-off, with the top's own mean, keeps
-+9.2 ps. The paths between clk and axi_clk have no port at either end, so
-their slack does not depend on that mean.
+At both corners the worst setup path from clk to axi_clk starts at the
+``scan_in[0]`` port, whose input delay func mode counts against clk, and ends
+on the scan input of a CSR register (``u_csr.wdata_q[0]``); its slack
+therefore also depends on the mean clk arrival from which the port budgets
+count. The paths that start at clk registers keep +101.8 ps (SS) and
++470.6 ps (FF) of setup into axi_clk (a query of the same flat timing that
+``make timing-figures`` does not print), so for them the earlier bound is the
+54.3 ps of the hold of axi_clk to clk at FF. The other six figures of the
+table are paths between registers. These figures come from the
+project's flat timing, since sign-off does not report slack by clock pair.
 
 3. Port timing
 ==============

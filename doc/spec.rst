@@ -552,23 +552,30 @@ are added at the taps and at the end of the axi_clk chain to bring them in line 
 because sign-off's extraction puts more delay on the axi_clk chain than on the clk
 tree, and the CSR's crossings from axi_clk to clk need it (run 032). tck reaches sf_tap and the segment of each slice.
 
-Last, the slices' registers, which are four fifths of the block's, are set
-against the top's. Each slice's view records the mean arrival of its registers
-behind its clk pin, and BUFx4f stages go ahead of each slice's leaf clock buffer,
-as many as keep the slices' registers ahead of the top's at both corners, and no
-more than the setup of the paths from the slices into the spine pays for, less
-20 ps. In run 035 one stage moved them 21 ps later at SS and 10 ps at FF, which
-left them 2 ps ahead at SS and 13 ps at FF, and the mean over all registers, from
-which the block's port budgets count when it is timed flat, lay within 11 ps of
-the top's own mean, which sign-off uses. In run 039 those paths kept 7 ps before
-the stages, so none went in, and the slices' registers stay 55 ps ahead at SS and
-48 ps at FF.
+The slices' registers, which are four fifths of the block's, are set against the
+top's. The tree builder levels the top's registers with the latest registers inside
+the slices, so the slices' registers as a whole start ahead of the top's. Each
+slice's view records the mean arrival of its registers behind its clk pin, and right
+after the tree BUFx4f stages go ahead of each slice's leaf clock buffer, as many as
+bring that mean nearest the top's at FF, before any hold repair pads the paths out
+of the slices for the lead. After routing, the rows are aligned at the taps, and the
+registers that each upper tap's own shallow tree clocks get stages of their own
+against the mean of the clk registers, since the deep tree below tap 0 slows down
+more in routing. More stages ahead of the slices follow only where the slices are
+still ahead at both corners and the setup of the paths from the slices into the
+spine pays for them, less 20 ps. In run 040 three stages went in after the tree
+and none after routing, which left the slices' registers 8.7 ps later than the
+top's at SS and 15.9 ps ahead at FF, and two stages went on each of taps 2 and 3.
+The mean over all registers, from which the block's port budgets count when it is
+timed flat, then lies within 13 ps of the top's own mean, which sign-off uses.
 
 A last step on the routed and extracted wires repairs setup by sizes and
 thresholds, moves the regular-threshold cells on the paths still short of the
 40 ps margin to the low threshold, and resizes the cells of the 300 worst of
 those ends one at a time, because sign-off reads the deepest spine paths about
-10 ps worse than the flow's timing (run 039).
+10 ps worse than the flow's timing (run 039). Hold repair on the routed wires pads
+no path below 25 ps of setup, since timed flat the paths from the decision ports'
+ready inputs read about 20 ps less setup than the flow does (run 040).
 
 7.3 Resets
 ----------
