@@ -7,7 +7,8 @@ file. Setup figures are taken at the slow corner (SS, 0.63 V, 100 C) with 5%
 OCV and 28 ps of setup uncertainty, hold figures at the fast corner. Before
 the clock tree, clocks are ideal and hold is not yet repaired. Overflow is
 that of a global route of the placed design, and a dash stands for a check
-that the stage does not reach.
+that the stage does not reach. A slack row is sign-off's slack check alone,
+run on a routed layout.
 
 ===  =========  =========  ======  ========  =======  =========================  ===  ===============================
 Run  Level      Stage      WNS ps  TNS ps    Hold ps  Overflow                   DRC  Area
@@ -45,4 +46,10 @@ Run  Level      Stage      WNS ps  TNS ps    Hold ps  Overflow                  
 039  mekong_sf  routed     -3.1    -6        +9.2     --                         --   low threshold on short ends
 039  sf_slice   sign-off   +23.3   0         +10.1    --                         0    new RTL, 4,734 um2 cells, PASS
 039  mekong_sf  sign-off   +0.6    0         +9.2     --                         0    new RTL, 8,968 um2 cells, PASS
+040  mekong_sf  slack      +12.0   0         +10.1    --                         --   three stages ahead of slices
+040  mekong_sf  slack      +15.6   0         +10.0    --                         --   and upper taps' own registers
+040  mekong_sf  slack      +16.5   0         +10.1    --                         --   and 25 ps kept by hold repair
+040  sf_slice   sign-off   +23.3   0         +10.1    --                         0    layout of run 039, PASS
+040  mekong_sf  sign-off   +16.5   0         +10.1    --                         0    8,599 um2 cells, flat timing met, PASS
+040  mekong_sf  drc        --      --        --       --                         0    four draws, 1,398 windows
 ===  =========  =========  ======  ========  =======  =========================  ===  ===============================

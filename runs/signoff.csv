@@ -4,19 +4,19 @@ mekong_sf,bench_cycles,15697
 mekong_sf,bench_decision_latency_cycles,10
 mekong_sf,bench_slice_lookups_per_cycle,0.939
 mekong_sf,bench_tap_bist_cycles,9200
-mekong_sf,cell_area_um2,8967.59
+mekong_sf,cell_area_um2,8598.56
 mekong_sf,core_area_um2,289032
 mekong_sf,die_area_um2,289115
 mekong_sf,excepted_endpoints,2296
 mekong_sf,exceptions,19
-mekong_sf,hold_slack_ns,0.009164
+mekong_sf,hold_slack_ns,0.010094
 mekong_sf,max_delays_ns,12.811
 mekong_sf,period_ns,0.937
-mekong_sf,power_mw,482.291
-mekong_sf,setup_slack_ns,0.000593
+mekong_sf,power_mw,481.725
+mekong_sf,setup_slack_ns,0.016458
 mekong_sf,synth_cells,40106
 mekong_sf,timed_endpoints,106178
-mekong_sf,wire_length_um,970975
+mekong_sf,wire_length_um,967695
 sf_slice,bench_bist_cycles,3063
 sf_slice,bench_cycles,15697
 sf_slice,bench_decision_latency_cycles,10
